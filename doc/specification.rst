@@ -1,0 +1,552 @@
+QUABBIN-RXDSP specification
+===========================
+
+QUABBIN-RXDSP is the receive DSP of a long-reach PAM3 industrial Ethernet PHY.
+It takes one 10-bit ADC sample per symbol clock, removes the echo of the local
+transmitter, detects the symbol with a nine-state noise-predictive Viterbi
+detector and hands one decided symbol per cycle to the PCS. It also returns a
+timing-error estimate to the clock-recovery loop in the AFE. The block is
+hardened as one flat level, ``rxdsp``, on sky130hd with nine kit SRAMs, at
+104 MHz (9.615 ns) at ss_100C_1v60 under the long-life grade (15 years at
+100 C junction).
+
+This document is the plan of record. Ports and registers are specified in the
+interface notes (doc/interface.rst). The reference model in model/ follows
+this text bit for bit, and the testbench checks the RTL against it.
+
+Data flow
+---------
+
+The sample path is a chain of units, one module each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - input and FFE
+     - ``rxdsp_ffe``
+     - 16-tap FIR on the ADC sample
+   * - dense canceller
+     - ``rxdsp_echo_dense``
+     - ``DENSE_TAPS`` taps on the transmit symbols, pipelined adder tree
+   * - floating windows
+     - ``rxdsp_echo_window`` (4 instances)
+     - 16 taps each at a programmable offset, fed from an own history SRAM
+   * - sum node
+     - ``rxdsp_sum``
+     - FFE output less both echo estimates, gives ``z``
+   * - detector
+     - ``rxdsp_detector``
+     - branch-metric precompute and add-compare-select, 9 states, 27
+       per-branch two-tap noise predictors
+   * - traceback
+     - ``rxdsp_traceback``
+     - four survivor banks, two traceback pointers, output reorder
+   * - adaptation
+     - ``rxdsp_adapt``
+     - delay line, error from final decisions, error-sign broadcast, target
+       and predictor LMS
+   * - timing error
+     - ``rxdsp_ted``
+     - Mueller-Muller estimate against the target
+   * - register interface
+     - ``rxdsp_regs``
+     - request/acknowledge port on ``clk_reg``, crossing, coefficient access
+
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind the
+wrappers ``rxdsp_sram_256x32``, ``rxdsp_sram_1024x8``, ``rxdsp_clock_gate``,
+``rxdsp_sync`` and ``rxdsp_reset_sync``.
+
+Notation
+--------
+
+All arithmetic is on two's-complement integers. ``>>>`` is an arithmetic
+shift right (floor division by a power of two). ``sat_n(v)`` clamps ``v`` to
+``[-2^(n-1), 2^(n-1)-1]``. ``sgn(v)`` is +1, 0 or -1 for positive, zero and
+negative ``v``.
+
+PAM3 symbols are coded 00 for 0, 01 for +1 and 11 for -1. The code 10 is not
+a symbol and is taken as 0 wherever it is received.
+
+Time is counted in symbol-clock rising edges. The index ``k`` of a sample is
+defined by the edge at which ``adc_data`` is captured: ``x(k)`` is the value
+of ``adc_data`` at edge ``k``, and ``t(k)`` is the value of ``tx_sym`` at the
+same edge. Edge 0 is the second rising edge of ``clk_sym`` after the edge at
+which the reset synchronizer first samples ``rst_sym_n`` high (the two
+synchronizer stages take edges -2 and -1). All signals before index 0 are
+zero: ``x(k) = t(k) = z(k) = a(k) = 0`` for ``k < 0``. "After edge ``e``"
+means the value a register holds between edges ``e`` and ``e + 1``.
+
+Every adapted coefficient is a 16-bit signed register ``R``. The datapath
+uses its top ``W`` bits, ``R >>> (16 - W)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - coefficient
+     - count
+     - used width W
+     - used value
+     - reset
+   * - FFE tap ``F_i``
+     - 16
+     - 12
+     - ``R >>> 4``
+     - tap 3: 8192, others 0
+   * - dense tap ``C_j``
+     - ``DENSE_TAPS``
+     - 12
+     - ``R >>> 4``
+     - 0
+   * - window tap ``V_wj``
+     - 4 x 16
+     - 12
+     - ``R >>> 4``
+     - 0
+   * - target ``G1``, ``G2``
+     - 2
+     - 10
+     - ``R >>> 6``
+     - 0
+   * - predictor ``P1_b``, ``P2_b``
+     - 27 x 2
+     - 5
+     - ``R >>> 11``
+     - 0
+
+Symbol-domain pipeline
+----------------------
+
+FFE
+~~~
+
+``y(k) = (sum over i = 0..15 of F_i * x(k - i)) >>> 8``, with each ``F_i``
+as held after edge ``k``. Tap 3 is the main tap, so ``y(k)`` carries symbol
+``k - 3``. Tap 2 is the first precursor; it is never adapted and keeps its
+reset or written value, so that the equalizer does not trade phase with the
+clock-recovery loop.
+
+Echo estimates
+~~~~~~~~~~~~~~
+
+``ED(k) = sum over j = 0..DENSE_TAPS-1 of C_j * t(k - j)``, with ``C_j`` as
+held after edge ``k``. Each product is ``+C``, 0 or ``-C``.
+
+Window ``w`` (0 to 3) has an offset ``off_w``. Its estimate is
+``EW_w(k) = sum over j = 0..15 of V_wj * t(k - off_w - j)``, with ``V`` and
+``off_w`` as held after edge ``k``, and ``EW_w(k) = 0`` while the window
+reloads (below). ``EW(k)`` is the sum of the four.
+
+Sum node
+~~~~~~~~
+
+``z(k) = sat_12(y(k) - ED(k) - EW(k))``. The scale of ``z`` is 256 for a
+symbol amplitude of 1.
+
+Detector
+~~~~~~~~
+
+The target is ``1 + g1 D + g2 D^2`` with ``g1 = G1 / 256`` and
+``g2 = G2 / 256``. The detector works at reduced precision:
+
+- ``zd(k) = z(k) >>> 4`` (8 bits, 16 for a symbol amplitude of 1),
+- ``gd1 = G1 >>> 4`` and ``gd2 = G2 >>> 4`` (6 bits),
+- ``p1_b = P1_b`` and ``p2_b = P2_b`` used values (5 bits, 16 for 1.0).
+
+The state at time ``n`` is ``s = (a(n), a(n-1))``, numbered
+``3 c(a(n)) + c(a(n-1))`` with ``c(0) = 0``, ``c(+1) = 1``, ``c(-1) = 2``.
+A branch is ``(a(n), a(n-1), a(n-2))``, numbered
+``b = 9 c(a(n)) + 3 c(a(n-1)) + c(a(n-2))``; it leaves state
+``(a(n-1), a(n-2))`` and enters ``(a(n), a(n-1))``.
+
+For a hypothesis ``a(n)`` to ``a(n-4)`` the error terms are
+
+``ed(m) = zd(m) - (16 a(m) + gd1 a(m-1) + gd2 a(m-2))`` for ``m = n, n-1, n-2``
+
+and the predicted residual of branch ``b`` is
+
+``r = 16 ed(n) - p1_b ed(n-1) - p2_b ed(n-2)``.
+
+The branch metric is ``u^2`` with ``u = min(|r| >>> 3, 63)``, an unsigned
+value of at most 3969. ``a(n-3)`` comes from the survivor of the start state
+(decided one cycle earlier) and ``a(n-4)`` from the survivor of its
+predecessor (decided two cycles earlier), so each branch's predictor is fed
+from its own survivor's noise history.
+
+All coefficients in the metrics for time ``n`` are taken as held after edge
+``n + 5``. The metric depends on the decisions only through ``a(n-3)`` and
+``a(n-4)``, so it is precomputed for all nine pairs in three decision-free
+stages. Note that ``-p2 ed(n-2)`` contains ``+p2 gd2 a(n-4)``: written as
+``r = X + c a(n-4)`` with ``c = p2_b gd2``, the sign of ``c`` is positive.
+The RTL forms ``X`` for the 81 combinations of branch and ``a(n-3)``, adds
+``-c``, 0 or ``+c``, and squares the 243 results. The last precompute stage
+selects, for each branch and each ``a(n-3)``, the ``a(n-4)`` of the
+predecessor state ``(a(n-2), a(n-3))`` from its registered decision, which
+leaves 81 metrics.
+
+The add-compare-select for time ``n`` then selects, for each branch, the
+metric of the ``a(n-3)`` that the start state's previous decision gives, adds
+it to the start state's path metric and keeps, for each state, the smallest
+of its three candidates. Path metrics are 16-bit unsigned and wrap; ``A`` is
+smaller than ``B`` when ``(A - B) mod 2^16 >= 2^15``. The spread of the nine
+path metrics stays below 2 x 3969, so the comparison is exact without
+normalization. On equal sums the candidate with ``a(n-2) = 0`` wins, then
+``+1``, then ``-1``. The decision of each state is the PAM3 code of the
+``a(n-2)`` it kept, 18 bits in all. Path metrics and decisions reset to 0.
+
+The loop is a 3:1 select, an add, a three-way compare and a select, and
+closes in one cycle. Expected delay is about 8.4 ns at the slow corner with
+the aging derate, against 9.3 ns available.
+
+The best state at time ``n`` is the state of smallest path metric, the lowest
+number on a tie.
+
+Traceback
+~~~~~~~~~
+
+Times are grouped in blocks of 16; block ``p`` holds ``n = 16p`` to
+``16p + 15`` and is written to survivor bank ``p mod 4``. Traceback starting
+at period ``q`` begins in the best state at time ``16q - 1``, traces block
+``q - 1`` back (merge) and then traces block ``q - 2`` back while emitting
+its symbols (decode). Tracing from state ``s_m = (a(m), a(m-1))`` reads the
+decision ``d(m)`` of that state, which gives ``a(m-2)`` and the state
+``s_(m-1)``; the symbol emitted for time ``m`` is ``a(m)``, the first element
+of ``s_m``. Each pointer reads one bank per cycle. Two pointers run at once,
+so in every cycle one bank is written, two are read and one is idle. A bank
+never sees two accesses in one cycle.
+
+The symbols of a block come out in reverse order and are reversed by a
+16-entry LIFO (two of them, one filling while the other empties). The decided
+symbol for detector time ``n`` leaves on ``rx_sym`` at edge ``n + 77`` and is
+written ``ahat(n)`` below.
+
+Blocks before time 0 hold no decisions. Their traceback is still run, but
+``rx_valid`` is low and ``rx_sym`` is 00 until the output of time 0.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - result for index n
+     - register updated at edge
+   * - ``x(n)``, ``t(n)`` input registers
+     - ``n``
+   * - FFE products and adder tree, dense and window trees (3 stages)
+     - ``n + 3``
+   * - echo subtraction (2 stages), ``z(n)``
+     - ``n + 5``
+   * - branch-metric precompute (3 stages)
+     - ``n + 8``
+   * - add-compare-select, decisions ``d(n)``
+     - ``n + 9``
+   * - best-state search (2 stages)
+     - ``n + 11``
+   * - survivor write captured by the SRAM
+     - ``n + 12``
+   * - timing-error output ``ted_err``
+     - ``n + 14``
+   * - decided symbol on ``rx_sym``
+     - ``n + 77``
+   * - coefficient updates from the error at ``n``
+     - ``n + 81``
+
+The traceback for period ``q`` starts its first read (time ``16q - 1``) at
+edge ``16q + 12``, merges for 16 reads, decodes for 16 more, and the last
+symbol of a block enters the LIFO at edge ``16q + 44``. The LIFO empties
+from edge ``16q + 45``, which gives the 77 edges above.
+
+The latency from sample in to decided symbol out is 80 cycles, exactly and
+always: the symbol whose main cursor is on ``adc_data`` at edge ``k`` is on
+``rx_sym`` after edge ``k + 80`` (3 cycles of FFE precursor and 77 of
+pipeline). The PCS and time stamping may rely on this figure; the
+requirement is at most 96 and fixed. ``rx_valid`` rises after edge 77 and
+then stays high until the next symbol-domain reset, one decided symbol per
+cycle.
+
+Adaptation
+----------
+
+Error and broadcast
+~~~~~~~~~~~~~~~~~~~
+
+Final decisions arrive 77 cycles after their ``z``. The delay line (the
+256x32 SRAM ``u_delay``) holds ``z``, the sign of the ADC sample and the
+transmit symbol of every index, and returns them aligned with ``ahat``.
+
+For update index ``m`` the error is
+
+``ef(m) = z(m) - (256 ahat(m) + G1 ahat(m-1) + G2 ahat(m-2))``
+
+with ``G1`` and ``G2`` as held after edge ``m + 77``. Its sign
+``sgn(ef(m))`` is registered at edge ``m + 78`` and broadcast through two
+register stages (1 to 16 to every tap group). The coefficient updates of
+index ``m`` take effect at edge ``m + 81`` and are added to the values held
+after edge ``m + 80``.
+
+No update is made for ``m < 0``. Data from before index 0 reads as 0 and so
+gives no update either: the delay line and the histories each have a fill
+flag that returns 0 for words not written since the symbol-domain reset.
+
+Updates
+~~~~~~~
+
+Each unit has an enable, a step exponent ``step`` (the step is
+``mu = 2^step``) and a decimation exponent ``dec`` (0 to 7). Its update for
+index ``m`` is made when the unit is enabled and ``m mod 2^dec = 0``, so a
+unit adapts once every 1 to 128 symbols. Every update saturates the 16-bit
+register at -32768 and 32767.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - update at edge m + 81
+   * - FFE, tap ``i`` other than 2
+     - ``R_i := R_i - mu sgn(ef(m)) sgn(x(m - i))``
+   * - dense, tap ``j``
+     - ``R_j := R_j + mu sgn(ef(m)) t(m - j)``
+   * - window ``w``, tap ``j``
+     - ``R_wj := R_wj + mu sgn(ef(m)) t(m - off_w - j)``
+   * - target
+     - ``G1 := G1 + mu sgn(ef(m)) ahat(m-1)``, ``G2 := G2 + mu sgn(ef(m)) ahat(m-2)``
+   * - predictors of branch ``b``
+     - ``P1_b := P1_b + mu sgn(rp(m)) sgn(eh(m-1))``,
+       ``P2_b := P2_b + mu sgn(rp(m)) sgn(eh(m-2))``
+
+The predictor update uses only branch ``b = (ahat(m), ahat(m-1), ahat(m-2))``.
+Its error terms are those of the detector, formed on the final decisions:
+``eh(i) = zd(i) - (16 ahat(i) + gd1 ahat(i-1) + gd2 ahat(i-2))`` and
+``rp(m) = 16 eh(m) - p1_b eh(m-1) - p2_b eh(m-2)``, with all coefficients as
+held after edge ``m + 77``.
+
+Clock gates
+~~~~~~~~~~~
+
+Coefficients are grouped 16 to a clock gate: the FFE taps, each 16 dense
+taps, each window's taps, and the 56 target and predictor registers in four
+groups. A group's gate opens in a cycle when an update of its unit is due,
+when the register port writes a coefficient of the group, or when its window
+slides or has its offset written. A write or a slide is therefore never lost
+behind a closed gate, with adaptation off or decimated by 128. Gates are open
+while ``scan_en`` is high.
+
+Window offsets and auto-slide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Offsets are written through the register port and clamped to 16 to 3980.
+The lower end leaves time to write a symbol into the history and read it
+back. At the upper end the oldest read, ``t(m - off - 15)`` at edge
+``m + 81``, is 4076 symbols old, 20 inside the 4096 that the history holds,
+which covers the four-symbol write packing and the read pipeline.
+
+A slide or an offset write at edge ``E`` starts a reload of that window. The
+window's estimate is 0 for ``z(k)`` with ``k = E`` to ``E + 15``, and its
+updates (and slide checks) are held at edges ``E + 1`` to ``E + 128``, so
+that both its filter and its update data are refilled at the new offset
+before they are used.
+
+With auto-slide on, a window is checked at each edge at which its update is
+due. Let ``M`` be the slide margin and ``N`` the slide hold, both registers.
+The window slides instead of updating when at least ``N`` updates have been
+made since its last slide, offset write or reset, and one end tap's
+magnitude exceeds every other tap's magnitude by at least ``M``:
+
+- ``|V_w0| >= |V_wj| + M`` for all ``j > 0``: the window moves one symbol
+  newer, ``off_w := off_w - 1``, ``V_wj := V_w(j-1)`` for ``j > 0`` and
+  ``V_w0 := 0``,
+- ``|V_w15| >= |V_wj| + M`` for all ``j < 15``: the window moves one symbol
+  older, ``off_w := off_w + 1``, ``V_wj := V_w(j+1)`` for ``j < 15`` and
+  ``V_w15 := 0``.
+
+It does not slide past either end of the span. The margin is at least 1 (a
+write of 0 stores 1), so a window of equal taps, such as the all-zero window
+after a reset, never slides. A register write to a window's offset or to any
+of its taps in the edge of a slide takes priority, and the slide is then not
+made at all at that edge, with offset, taps and data unshifted; it can be
+made at a later due edge.
+
+A register write to a coefficient wins over the LMS update of that same
+coefficient in the same edge; the other coefficients of the unit update as
+usual.
+
+Timing-error estimate
+---------------------
+
+The estimate is formed against the target, because the plain Mueller-Muller
+form averages to a multiple of ``g1`` at lock and would pull the AFE's phase.
+With ``(a, a1)`` the best state at time ``n`` and ``a2`` its decision,
+``yt(n) = 256 a + G1 a1 + G2 a2`` (``G`` as held after edge ``n + 11``) and
+
+``ted_err = sat_12((z(n) yt(n-1) - z(n-1) yt(n)) >>> 8)``
+
+leaves at edge ``n + 14``. ``ted_valid`` is high with it for ``n >= 1``. Its
+mean is near zero at lock on the generated channels.
+
+Resets and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - notes
+   * - ``clk_sym``
+     - ``clk_sym``
+     - 9.615 ns (func), 40 ns (shift)
+     - enters at the southwest corner
+   * - ``clk_reg``
+     - ``clk_reg``
+     - 40 ns
+     - asynchronous to ``clk_sym``, east edge
+
+Uncertainty is 0.29 ns for setup and 0.05 ns for hold on both clocks in both
+modes.
+
+Resets are ``rst_sym_n`` and ``rst_reg_n``, active low, asserted
+asynchronously and released through a two-flop reset synchronizer in each
+domain. In test mode (``test_mode`` high) the flops' asynchronous resets come
+straight from the reset pins.
+
+A symbol-domain reset alone:
+
+- returns every coefficient, offset and configuration register to its reset
+  value, empties the pipeline, clears the fill flags and the index counter,
+- holds ``rx_valid`` and ``ted_valid`` low, with ``rx_sym`` and ``ted_err``
+  at 0, and ignores ``tx_sym`` and ``adc_data``,
+- leaves the register domain running. A register request that is pending or
+  arrives during the reset is held unacknowledged and is carried out exactly
+  once after the reset ends, and its acknowledge comes from that execution.
+
+A register-domain reset alone:
+
+- returns the handshake to idle, drops ``reg_ack`` and the forwarded
+  request, and ignores ``reg_req`` while it is asserted, so no transfer is
+  accepted,
+- leaves the symbol domain running, with its coefficients unchanged except by
+  an access already forwarded: an access whose request has reached the
+  symbol domain completes there exactly as it was forwarded, and any other
+  never starts. No write is made with an address or data other than those of
+  the request.
+
+``rx_valid`` rises 77 edges after index 0, a fixed number of cycles after
+``rst_sym_n`` is released.
+
+Register-port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every register-port input is captured in a ``clk_reg`` flop at the east
+edge, and ``reg_ack`` and ``reg_rdata`` come straight from ``clk_reg`` flops.
+The sequence of one access is:
+
+1. The register side sees the captured ``reg_req`` high while it is idle, the
+   symbol domain is out of reset (its ``alive`` flag, synchronized, is high)
+   and the returned completion is low. It loads the held address, direction
+   and write data (registers without reset) and raises the forwarded request.
+2. The symbol side synchronizes the forwarded request. At the first edge
+   that sees it high with its completion low, it makes the access: a write
+   stores the data, a read captures the value held before that edge. It then
+   raises its completion, which it holds with the read data until the
+   forwarded request falls.
+3. The register side synchronizes the completion, captures the read data,
+   and waits four more ``clk_reg`` cycles. If the symbol domain's ``alive``
+   flag stayed high from step 1 to the end of that wait, it raises
+   ``reg_ack``; otherwise it discards the data, waits until the symbol
+   domain is out of reset with its completion low, and forwards the same
+   request again.
+4. ``reg_ack`` stays high, whatever the symbol domain does, until the
+   captured ``reg_req`` falls. The register side then drops ``reg_ack`` and
+   the forwarded request, and waits for the completion to fall before it
+   takes the next request. An acknowledged request is never forwarded again.
+
+The ``alive`` flag is cleared asynchronously by the symbol-domain reset and
+set by the first edge after it, so a completion or read data cleared by a
+reset is never acknowledged, even when it was already in the synchronizer.
+The buses cross flop to flop as held data, qualified by the synchronized
+levels, and each crossing path is bounded to one symbol period.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0 (case analysis)
+     - 0 (case analysis)
+     - 104 MHz and 25 MHz
+   * - ``shift``
+     - 1 (case analysis)
+     - timed input
+     - both 25 MHz
+
+Only ``test_mode`` is held constant in the shift mode. ``scan_en`` switches
+between shift and capture there, so it is timed as a ``clk_sym`` input with
+its own budget and reaches the flops through a buffered tree. The shift mode
+therefore covers shift and capture at 25 MHz.
+
+Full scan uses eight balanced chains, stitched by placement after the first
+global placement. Flops are swapped for sky130_fd_sc_hd__sdfrtp and sdfxtp
+after the floorplan. A chain crosses between clock domains only through a
+lockup latch, and no chain ends on a synchronizer's first stage. Clock gates
+(sky130_fd_sc_hd__sdlclkp) are open while ``scan_en`` is high.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - use
+     - access
+   * - ``u_survivor[0..3]``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - decisions, 18 of 32 bits
+     - port 0 only, one access per cycle
+   * - ``u_history`` in each window
+     - sky130_sram_1kbyte_1rw1r_8x1024_8
+     - transmit symbols, four to a byte, 4096 symbols
+     - port 0 only, four slots: write, filter read, update read, reload read
+   * - ``u_delay``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - ``z``, sample sign, transmit symbol
+     - port 0 writes, port 1 reads
+
+The SRAMs capture their inputs at the rising edge and give read data after
+the falling edge, so logic fed from ``dout`` has half a cycle. The kit has
+typical-corner Liberty only. Their timing is derated by 10% at every corner
+(with the aging factor at the slow corner, below), and every figure that
+rests on it is an estimate. The kit's 0.04 ns slew limit on their address and
+mask pins cannot be met by any cell and is listed as a macro-pin exception
+with that reason.
+
+Grade set-up
+------------
+
+A script (flow/grade_setup.tcl) builds the grade set-up from the installed
+kit at build time, into build/grade/. It only tightens the kit.
+
+- An SDC fragment: late cell derate 1.05 x 1.08 = 1.134 at the slow corner
+  (OCV and aging), 1.05 late and 0.95 early elsewhere and on nets; instance
+  derates on the nine SRAMs of 1.10 x 1.08 = 1.188 late at the slow corner
+  and 1.10 late and 0.90 early elsewhere. An instance derate replaces the
+  design's, so the SRAMs carry the aging factor themselves.
+- ``set_max_transition`` 0.75 ns on the design and 0.40 ns on clock paths.
+- Run-time copies of the kit's Liberty with those transition limits.
+- The clock-trunk non-default rule: double width and double spacing on met4
+  and met5.
+
+Two checks of our own read the routed layout: the worst transition per net
+class at each corner, and every clock-trunk wire on met4 or met5 at double
+width.

@@ -180,11 +180,12 @@ All coefficients in the metrics for time ``n`` are taken as held after edge
 ``a(n-4)``, so it is precomputed for all nine pairs in three decision-free
 stages. Note that ``-p2 ed(n-2)`` contains ``+p2 gd2 a(n-4)``: written as
 ``r = X + c a(n-4)`` with ``c = p2_b gd2``, the sign of ``c`` is positive.
-The RTL forms ``X`` for the 81 combinations of branch and ``a(n-3)``, adds
-``-c``, 0 or ``+c``, and squares the 243 results. The last precompute stage
-selects, for each branch and each ``a(n-3)``, the ``a(n-4)`` of the
-predecessor state ``(a(n-2), a(n-3))`` from its registered decision, which
-leaves 81 metrics.
+The second precompute stage forms ``X`` for the 81 combinations of branch
+and ``a(n-3)``. The third selects, for each of them, the ``a(n-4)`` of the
+predecessor state ``(a(n-2), a(n-3))`` from its registered decision, adds
+``c a(n-4)`` and squares, which leaves 81 metrics. Where ``|X|`` is 1024 or
+more the metric is 3969 whatever ``a(n-4)`` is, so ``X`` is carried in 11
+bits.
 
 The add-compare-select for time ``n`` then selects, for each branch, the
 metric of the ``a(n-3)`` that the start state's previous decision gives, adds
@@ -194,7 +195,9 @@ smaller than ``B`` when ``(A - B) mod 2^16 >= 2^15``. The spread of the nine
 path metrics stays below 2 x 3969, so the comparison is exact without
 normalization. On equal sums the candidate with ``a(n-2) = 0`` wins, then
 ``+1``, then ``-1``. The decision of each state is the PAM3 code of the
-``a(n-2)`` it kept, 18 bits in all. Path metrics and decisions reset to 0.
+``a(n-2)`` it kept, 18 bits in all. Path metrics and decisions reset to 0
+and are held at 0 for the times before 0, so the trellis starts at time 0
+from equal path metrics.
 
 The loop is a 3:1 select, an add, a three-way compare and a select, and
 closes in one cycle. Expected delay is about 8.4 ns at the slow corner with
@@ -449,24 +452,32 @@ The sequence of one access is:
    and the returned completion is low. It loads the held address, direction
    and write data (registers without reset) and raises the forwarded request.
 2. The symbol side synchronizes the forwarded request. At the first edge
-   that sees it high with its completion low, it makes the access: a write
-   stores the data, a read captures the value held before that edge. It then
-   raises its completion, which it holds with the read data until the
-   forwarded request falls.
-3. The register side synchronizes the completion, captures the read data,
-   and waits four more ``clk_reg`` cycles. If the symbol domain's ``alive``
-   flag stayed high from step 1 to the end of that wait, it raises
-   ``reg_ack``; otherwise it discards the data, waits until the symbol
-   domain is out of reset with its completion low, and forwards the same
-   request again.
+   that sees it high with its completion low, it registers the address and
+   data, and at the next edge it makes the access: a write stores the data,
+   a read captures the value held before that edge. It then raises its
+   completion, which it holds with the read data until the forwarded request
+   falls.
+3. The register side synchronizes the completion, captures the read data and
+   checks for four more ``clk_reg`` cycles that the completion and the
+   ``alive`` flag stay high. If they do, it raises ``reg_ack`` and drops the
+   forwarded request. Otherwise it keeps the forwarded request high and
+   waits, so that the symbol side makes the access once more after its reset
+   and the acknowledge comes from that execution.
 4. ``reg_ack`` stays high, whatever the symbol domain does, until the
    captured ``reg_req`` falls. The register side then drops ``reg_ack`` and
-   the forwarded request, and waits for the completion to fall before it
-   takes the next request. An acknowledged request is never forwarded again.
+   waits for the completion to fall before it takes the next request. The
+   forwarded request fell with the acknowledge, so an acknowledged request is
+   never made again.
 
 The ``alive`` flag is cleared asynchronously by the symbol-domain reset and
 set by the first edge after it, so a completion or read data cleared by a
 reset is never acknowledged, even when it was already in the synchronizer.
+A symbol-domain reset that starts within about 55 ns of the acknowledge (the
+synchronizer delay) is not seen by the check. The access was then made and
+its data captured before the reset, so the acknowledge is right for a read,
+and a written coefficient is returned to its reset value by the reset that
+follows. A reset pulse shorter than about 22 ns can be missed by the check in
+the same way.
 The buses cross flop to flop as held data, qualified by the synchronized
 levels, and each crossing path is bounded to one symbol period.
 

@@ -1,0 +1,187 @@
+QUABBIN-RXDSP design review
+===========================
+
+The plan was reviewed before design work by readers who had no part in it
+and were given only the requirements and the plan. Each finding below came
+with a failing case, and the plan was fixed before the RTL was written. A
+second reading of the plan later added the cases marked SR. A row stays open
+until the test or run named in it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 14 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - state
+   * - DR-1
+     - The predictor of a branch needs ``e(n-2)``, which depends on
+       ``a(n-4)`` chosen one cycle earlier. A product, an add and a square in
+       the loop take 9.4 to 13 ns against 9.3 ns, and older precompute
+       stages would feed the predictor a stale history.
+     - high
+     - Metrics are precomputed for all nine ``(a(n-3), a(n-4))`` pairs in
+       three decision-free stages and cut nine to three by the
+       predecessors' registered decisions. The loop keeps select, add,
+       compare, select.
+     - placed timing of the loop at ss_100C_1v60; bench run
+       ``workload``, bit-exact against the model
+     - open
+   * - DR-2
+     - ``reg_addr`` arrives 18 ns after ``clk_reg`` and was captured by a
+       ``clk_sym`` flop under a 9.615 ns crossing bound (about -8.4 ns).
+       ``reg_rdata`` from ``clk_sym`` fails alike, and clock groups would
+       drop the bound.
+     - high
+     - Every register-port input is captured in a ``clk_reg`` flop,
+       ``reg_ack`` and ``reg_rdata`` come from ``clk_reg`` flops, and the
+       domains meet only flop to flop under the one-period bound.
+     - sign-off timing on the ``reg_`` ports and crossing bounds; bench run
+       ``registers``
+     - open
+   * - DR-3
+     - With adaptation off or decimated by 128 a group's clock gate is
+       closed, and a register write or a window slide to the group is lost.
+     - high
+     - A gate opens for an update due, a register write to its group, or a
+       slide or offset write of its window.
+     - bench run ``registers`` (writes and read-back with adaptation off and
+       at decimation exponent 7, a slide while decimated)
+     - open
+   * - DR-4
+     - A write is accepted during a register-domain reset, and a request
+       held through a symbol-domain reset returns a stale acknowledge or is
+       made twice.
+     - high
+     - Requests are ignored during a register-domain reset. The symbol
+       side's completion and read data clear on its reset, and the register
+       side forwards only while the symbol domain is out of reset.
+     - bench run ``resets``
+     - open
+   * - DR-5
+     - With ``scan_en`` held by case analysis in both modes its paths are
+       never timed, and sign-off refuses an inserted enable with one value in
+       every mode.
+     - high
+     - The shift mode holds only ``test_mode``. ``scan_en`` is a timed
+       ``clk_sym`` input with its own budget and a buffered tree.
+     - sign-off timing in the shift mode; scan shift simulation of the
+       netlist
+     - open
+   * - DR-6
+     - A register near (2700, 1400) um is about 4.2 mm of tree from the
+       southwest pin. Buffers every 400 um cost about 1 ns a millimetre under
+       the derate, giving 5.4 to 5.9 ns of insertion against 4.5 ns.
+     - high
+     - A pre-placed trunk and H-tree of large inverter pairs about every
+       800 um on double-width met5, gates one level above the leaves, leaves
+       sized for 150 ps at typical, about 3.4 ns in all.
+     - own insertion and skew script at every corner after the clock tree
+       and after routing; trunk grade check
+     - open
+   * - DR-7
+     - After a symbol-domain reset the history and delay SRAMs hold old
+       words that feed the LMS, an offset near 4096 reads words already
+       overwritten, and auto-slide has no stop.
+     - medium
+     - Fill flags return 0 for unwritten words and hold the updates that
+       use them. Offsets are clamped to 16 to 3980, auto-slide stops at both
+       ends, and the transmit code 10 is taken as 0.
+     - bench runs ``adapt_reset``, ``windows``, ``code10``
+     - open
+   * - DR-8
+     - The two-cycle best-state search makes every pointer read slip a
+       cycle, so a bank's single port sees a read and a write in cycle
+       ``16p + 64``.
+     - medium
+     - Survivor writes are delayed by the depth of the search. Latency is
+       80 cycles including the FFE's three precursors.
+     - assertion in the traceback, active in every bench run; figure
+       ``latency_cycles``
+     - open
+   * - DR-9
+     - At the target response the plain Mueller-Muller estimate averages
+       about (2/3) ``g1`` for PAM3, so the AFE loop drifts while the FFE
+       trades phase back.
+     - medium
+     - The estimate is formed against the target, and the first FFE
+       precursor tap is never adapted.
+     - model and bench run ``ted`` (mean near zero at lock)
+     - open
+   * - DR-10
+     - Fed only at the ring's north and south sides, the east third draws
+       about 18 mA through 900 um of ring, about 32 mV of the 36 mV limit.
+     - medium
+     - met5 supply pins on all four sides, met4 straps through the SRAM gaps
+       and the southwest opening, widths derived with the ring's drop.
+     - sign-off static IR drop on both rails
+     - open
+   * - DR-11
+     - An instance derate replaces the design's, so the SRAMs were timed at
+       1.10 rather than 1.10 x 1.08 at the slow corner.
+     - medium
+     - The grade set-up writes 1.188 late on the nine SRAMs at the slow
+       corner, 1.10 late and 0.90 early elsewhere.
+     - sign-off constraints check (``sdc``); survivor read path at the slow
+       corner
+     - open
+   * - SR-1
+     - ``-p2 e(n-2)`` contains ``+p2 g2 a(n-4)``, so the expanded metric is
+       ``(X + c a(n-4))^2``. With ``p2 = g2 = 0.5`` and no noise the plan's
+       ``(X - c a(n-4))^2`` gives 0.25 to the right history and 0 to the
+       wrong one, and a model written from the same expansion agrees.
+     - high
+     - The specification gives the plus sign, and the model computes every
+       metric from the unexpanded ``e(k)`` terms.
+     - bench run ``workload`` with nonzero ``p2`` and ``g2``, bit-exact
+       against the model
+     - open
+   * - SR-2
+     - A register-domain reset just after the symbol side's first
+       synchronizer stage caught a write clears the held address and data,
+       and the symbol domain writes address 0 with data 0.
+     - high
+     - Address, direction and write data are held in registers without
+       reset, loaded only when a transfer starts.
+     - bench run ``resets`` (register-domain reset during a write in
+       flight)
+     - open
+   * - SR-3
+     - A completion already in the ``clk_reg`` synchronizer when the symbol
+       domain is reset is acknowledged with the cleared read data.
+     - high
+     - The register side waits four cycles after capturing the read data
+       and acknowledges only if the synchronized ``alive`` flag stayed high,
+       otherwise it repeats the access after the reset.
+     - bench run ``resets``
+     - open
+   * - SR-4
+     - An acknowledged write with ``reg_req`` still high is made again after
+       a symbol-domain reset, and ``reg_ack`` falls and rises within one
+       request.
+     - high
+     - Once ``reg_ack`` rises it is held until ``reg_req`` falls, and that
+       request is never forwarded again.
+     - bench run ``resets``
+     - open
+   * - SR-5
+     - After a reset every window tap is 0, a maximum search resolves the
+       tie to an end tap, and auto-slide walks the window away from its
+       reflection to the end of the span.
+     - medium
+     - A slide needs an end tap larger than every other by a margin of at
+       least 1 and a number of updates since the last slide, offset write
+       or reset.
+     - bench run ``windows``
+     - open
+   * - SR-6
+     - A register write to a window's offset or taps in the edge of a slide
+       has no defined outcome.
+     - medium
+     - The write takes priority, and the slide is not made at that edge,
+       with taps, offset and data unshifted.
+     - specification and interface notes; bench run ``registers``
+     - open

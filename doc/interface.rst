@@ -282,17 +282,17 @@ side effects.
    * - 0x701
      - ``FFE_CFG``
      - rw
-     - 0x0004
+     - 0x0002
      - bits 3:0 step exponent, bits 6:4 decimation exponent
    * - 0x702
      - ``DENSE_CFG``
      - rw
-     - 0x0004
+     - 0x0001
      - as ``FFE_CFG``
    * - 0x703
      - ``WIN_CFG``
      - rw
-     - 0x0004
+     - 0x0001
      - as ``FFE_CFG``, shared by the four windows
    * - 0x704
      - ``TARGET_CFG``

@@ -61,7 +61,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=adapt_reset",
+      "+test=registers",
+      "+test=resets",
+      "+test=windows",
+      "+test=code10",
+      "+test=decimated",
+      "+test=ted"
     ],
     "timescale": "1ns/1ps"
   },

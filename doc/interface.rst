@@ -188,8 +188,11 @@ The port is a four-phase level handshake on ``clk_reg``:
 3. The requester drops ``reg_req``. The block drops ``reg_ack``.
 4. The requester may raise ``reg_req`` again once ``reg_ack`` is low.
 
-An access takes about 8 to 12 ``clk_reg`` cycles. ``reg_rdata`` is 0 outside
-an acknowledged read.
+Count as edge 0 the first rising edge of ``clk_reg`` that samples
+``reg_req`` high. With no reset in between, ``reg_ack`` rises after edge 8
+or edge 9, whatever the phase between the two clocks, and falls after the
+first edge that follows the edge sampling ``reg_req`` low. ``reg_rdata`` is 0
+outside an acknowledged read.
 
 Resets at the register port
 ---------------------------

@@ -1,0 +1,102 @@
+include tools/tools.mk
+
+BUILD_DIR := build/rxdsp
+GRADE_DIR := build/grade
+STAMP_DIR := $(BUILD_DIR)/stamps
+LOG_DIR := $(BUILD_DIR)/logs
+export BUILD_DIR GRADE_DIR
+
+RTL_FILES ?= rtl/rxdsp_pkg.sv $(filter-out rtl/rxdsp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+GRADE_FILES := $(GRADE_DIR)/rxdsp_grade.sdc $(GRADE_DIR)/clock_ndr.tcl \
+	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(GRADE_DIR)/lib/sky130_fd_sc_hd__$(corner).lib) \
+	$(foreach sram,$(SRAMS),$(GRADE_DIR)/lib/$(sram)_TT_1p8V_25C.lib $(GRADE_DIR)/lef/$(sram).lef)
+CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
+STAGE_COMMON := flow/settings.tcl flow/stage.tcl $(CONSTRAINTS) $(GRADE_FILES)
+
+.PHONY: all grade synth floorplan macros taps pdn pins scan_swap place scan_stitch detail_place \
+        check-floorplan early picture versions clean-layout FORCE
+.DELETE_ON_ERROR:
+
+all: check-floorplan
+
+# CONTENT STAMPS
+# A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage
+# runs again for a changed input and not for a touched one.
+define content_stamp
+$(STAMP_DIR)/$(1).sum: $(2) FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(call timed,NAME,COMMAND): runs the command into its log and notes the wall time.
+define timed
+@mkdir -p $(LOG_DIR)
+@echo "$(1): started, log in $(LOG_DIR)/$(1).log"
+@start=$$(date +%s); \
+	if $(2) > $(LOG_DIR)/$(1).log 2>&1; then \
+		echo "$(1) $$(( $$(date +%s) - start )) s" >> $(BUILD_DIR)/runtimes.txt; \
+	else \
+		tail -20 $(LOG_DIR)/$(1).log; exit 1; \
+	fi
+endef
+
+# GRADE
+$(eval $(call content_stamp,grade,flow/grade_setup.tcl $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	$(wildcard $(KIT)/sky130_sram_macros/lib/sky130_sram_1kbyte_*.lib) $(wildcard $(KIT)/sky130_sram_macros/lef/sky130_sram_1kbyte_*.lef) \
+	$(PLATFORM)/lef/sky130_fd_sc_hd.tlef))
+$(GRADE_FILES) &: $(STAMP_DIR)/grade.sum
+	@mkdir -p $(BUILD_DIR)
+	$(call timed,grade,tclsh flow/grade_setup.tcl $(GRADE_DIR))
+grade: $(GRADE_FILES)
+
+# SYNTHESIS
+$(eval $(call content_stamp,synth,tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS) $(GRADE_FILES)))
+$(BUILD_DIR)/synth/rxdsp.v: $(STAMP_DIR)/synth.sum
+	$(call timed,synth,$(call synthesize,$@,$(BUILD_DIR)/synth,$(RTL_FILES)))
+synth: $(BUILD_DIR)/synth/rxdsp.v
+
+# LAYOUT STAGES
+# $(call stage,NAME,DATABASE,SCRIPT,INPUTS)
+define stage
+$(eval $(call content_stamp,$(1),$(3) $(STAGE_COMMON) $(4)))
+$(BUILD_DIR)/$(2).odb: $(STAMP_DIR)/$(1).sum
+	$$(call timed,$(1),$$(call lay_out,$(3)))
+$(1): $(BUILD_DIR)/$(2).odb
+endef
+
+$(eval $(call stage,floorplan,1_floorplan,flow/floorplan.tcl,$(BUILD_DIR)/synth/rxdsp.v))
+$(eval $(call stage,macros,2_macros,flow/macros.tcl,$(BUILD_DIR)/1_floorplan.odb))
+$(eval $(call stage,taps,3_taps,flow/taps.tcl,$(BUILD_DIR)/2_macros.odb))
+$(eval $(call stage,pdn,4_pdn,flow/pdn.tcl,$(BUILD_DIR)/3_taps.odb))
+$(eval $(call stage,pins,5_pins,flow/pins.tcl,$(BUILD_DIR)/4_pdn.odb))
+$(eval $(call stage,scan_swap,6_scan_swap,flow/scan_swap.tcl,$(BUILD_DIR)/5_pins.odb))
+$(eval $(call stage,place,7_place,flow/place.tcl,$(BUILD_DIR)/6_scan_swap.odb))
+$(eval $(call stage,scan_stitch,8_scan_stitch,flow/scan_stitch.tcl,$(BUILD_DIR)/7_place.odb))
+$(eval $(call stage,detail_place,9_placed,flow/detail_place.tcl,$(BUILD_DIR)/8_scan_stitch.odb))
+
+$(BUILD_DIR)/placed.def: $(BUILD_DIR)/9_placed.odb
+
+# CHECKS
+check-floorplan: $(BUILD_DIR)/placed.def
+	PLACED_DEF=$(BUILD_DIR)/placed.def SYNTH_NETLIST=$(BUILD_DIR)/synth/rxdsp.v \
+		openroad -no_splash -exit flow/check_floorplan.tcl
+
+early: $(BUILD_DIR)/placed.def
+	signoff run signoff/rxdsp.toml --early $(BUILD_DIR)/placed.def
+
+picture: $(BUILD_DIR)/placed.def
+	PICTURE_DEF=$(BUILD_DIR)/placed.def PICTURE=$(BUILD_DIR)/reports/placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl
+
+versions:
+	@$(SYNTHESIS_VERSION)
+	@$(LAYOUT_VERSION)
+
+clean-layout:
+	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(STAMP_DIR)

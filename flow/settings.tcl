@@ -1,0 +1,54 @@
+# PATHS
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/rxdsp"}]
+set grade_dir [expr {[info exists ::env(GRADE_DIR)] ? $::env(GRADE_DIR) : "build/grade"}]
+set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
+
+# FLOORPLAN
+set core_utilization 0.56
+set die_aspect 1.5                  ;# width over height
+set core_margin 30.0                ;# room for the supply ring on every side
+set site_name unithd
+set macro_grid 6.9
+set macro_top_offset 0.8
+set macro_top_tolerance 0.15
+
+# MACROS
+set macro_halo 5.0
+set macro_least_channel 40.0
+set west_keep_out 600.0             ;# the southwest corner stays free of histories for the ADC and ted logic
+
+# PINS
+set signal_vertical_layers {met2 met4}
+set signal_horizontal_layer met3
+set clock_pin_layer met5
+set corner_reach 200.0              ;# how far from the southwest corner the ADC, clock and ted pins may go
+
+# POWER GRID
+set rail_width 0.48
+set met4_strap_width 1.6
+set met4_strap_pitch 40.48
+set met5_strap_width 3.2
+set met5_strap_pitch 69.0
+set ring_width 8.0
+set ring_spacing 1.7
+set ring_core_offset 2.0
+set supply_pin_length 8.0
+
+# TAPS
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set endcap_master sky130_fd_sc_hd__decap_3
+set tap_distance 14.0
+
+# PLACEMENT
+set place_density 0.50
+set conb_padding 1
+set layout_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__dlclkp_*}
+
+# SCAN
+set scan_chains 8
+set lockup_master sky130_fd_sc_hd__dlxtn_1
+
+# ROUTING
+set min_routing_layer met1
+set max_routing_layer met5

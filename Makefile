@@ -1,4 +1,5 @@
 include tools/tools.mk
+-include checks/checks.mk
 
 BUILD_DIR := build/rxdsp
 GRADE_DIR := build/grade
@@ -17,7 +18,7 @@ GRADE_FILES := $(GRADE_DIR)/rxdsp_grade.sdc $(GRADE_DIR)/clock_ndr.tcl \
 CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
 STAGE_COMMON := flow/settings.tcl flow/stage.tcl $(CONSTRAINTS) $(GRADE_FILES)
 
-.PHONY: all grade synth floorplan macros taps pdn pins scan_swap place scan_stitch detail_place \
+.PHONY: ci all grade synth floorplan macros taps pdn pins scan_swap place scan_stitch detail_place \
         check-floorplan early picture versions clean-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -100,3 +101,11 @@ versions:
 
 clean-layout:
 	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(STAMP_DIR)
+
+# CONTINUOUS INTEGRATION
+# The function checks, then the flow as far as it goes, the floorplan and scan rules, and the
+# sign-off constraints check on the placed layout.
+ci:
+	signoff run signoff/rxdsp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+	$(MAKE) check-floorplan
+	signoff run signoff/rxdsp.toml --early $(BUILD_DIR)/placed.def --out build/signoff/ci-early -j 8

@@ -10,7 +10,8 @@ set core_right [ord::dbu_to_microns [$core xMax]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
-# Survivor banks in index order, then the delay line.
+# The delay line first, above the southwest corner where its samples come from, then the survivor
+# banks in index order.
 proc bank_index {inst} {
     regexp {\[([0-9]+)\\?\]} [$inst getName] -> index
     return $index
@@ -28,7 +29,7 @@ foreach inst [$block getInsts] {
         default { error "macro [$inst getName] has no place in the floorplan" }
     }
 }
-set north [concat [lsort -command {apply {{a b} { expr {[bank_index $a] - [bank_index $b]} }}} $survivors] $delay_lines]
+set north [concat $delay_lines [lsort -command {apply {{a b} { expr {[bank_index $a] - [bank_index $b]} }}} $survivors]]
 set south [lsort -command {apply {{a b} { expr {[bank_index $a] - [bank_index $b]} }}} $histories]
 
 # The port that the design reads through faces the core: its read data have half a cycle and a pin

@@ -561,3 +561,136 @@ kit at build time, into build/grade/. It only tightens the kit.
 Two checks of our own read the routed layout: the worst transition per net
 class at each corner, and every clock-trunk wire on met4 or met5 at double
 width.
+
+Floorplan
+---------
+
+The outline is sized from the synthesized netlist at every run of the
+floorplan stage, for a starting utilization of 56%, which is
+(cell area + SRAM area) / core area. The first synthesis at 64 dense taps
+gives 0.865 mm2 of cells and 1.767 mm2 of SRAM, so the core is 4.70 mm2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 2778.6 x 1852.4 um, 3:2, long side east-west
+   * - core
+     - 2695.6 x 1743.5 um, 641 rows of 2.72 um
+   * - ring margin
+     - about 30 um west, east and north; 78.9 um south, which puts the
+       histories' top edges on the SRAM pin grid
+   * - SRAM halo
+     - 5 um
+
+The SRAMs sit in two rows flush with the north and south core edges, each
+turned so that the port it is read through faces the core. Read data have
+half a cycle and a 27.6 fF pin limit, which a wire around the macro breaks.
+
+- North row, west to east: ``u_delay`` (MX, read port 1 facing south), then
+  ``u_survivor[0]`` to ``[3]`` (R0, port 0 facing south), spread evenly over
+  the core width with channels of about 74 um.
+- South row: the four histories (MX, port 0 facing north), packed from the
+  east edge with channels of at least 40 um, leaving the west 600 um free.
+
+The southwest corner holds the ADC input, the FFE, the sum node and the
+timing-error unit, under the delay line. The detector and the dense
+canceller fill the centre band, the windows sit above their histories and
+the traceback under the survivor banks. Every channel between SRAMs carries
+a soft placement blockage, because logic placed there crowds the routes at
+the channel mouths. The top edges of all nine SRAMs lie about 0.8 um above a
+multiple of 6.9 um, where their pins route cleanly.
+
+Pins follow the port table of the interface notes. Signal pins are on met2
+and met4 on the north and south edges and on met3 on the east and west
+edges. The clock pins are on met5, so that the trunk rule holds from the pin.
+
+Power grid
+----------
+
+The block has one supply pair, VPWR and VGND, and the SRAMs' vccd1 and
+vssd1 join them. Each rail carries about 95 mA: 40 mA for the nine SRAMs at
+8 mW each and about 55 mA for the logic. The static drop from the supply
+pins to any cell must stay within 36 mV (2% of 1.8 V), the ring included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch of one net (um)
+   * - met1
+     - follow-pin rails
+     - 0.48
+     - 5.44
+   * - met4
+     - vertical straps, also through the SRAM channels and the southwest
+       opening
+     - 1.6
+     - 40.48
+   * - met5
+     - horizontal straps, also over the SRAMs
+     - 3.2
+     - 69.0
+   * - met4, met5
+     - core ring, 1.7 um apart
+     - 8.0
+     -
+
+Supply pins are met5 shapes on all four sides: at the end of every met5
+strap on the east and west edges, and every 69 um over the ring on the north
+and south edges. Each SRAM's met4 supply ring is joined to VPWR and VGND by
+via4 wherever a met5 strap crosses it.
+
+We take the current as spread evenly over the core,
+J = 95 mA / (2.70 mm x 1.74 mm) = 20 nA/um2. A strap fed at both ends and
+loaded evenly drops most in its middle, dV = j l^2 rho / (8 w), with j the
+current per um of length, l the distance between feed points, w the width
+and rho the sheet resistance (met1 0.125, met4 0.047, met5 0.0285 ohm/sq).
+
+- met5: a strap serves a band one pitch high and is fed at both die edges,
+  l = 2.78 mm, so dV = 0.556 mV x P/w. Holding this to half the budget
+  (18 mV) needs P/w of at most 32. We take w = 3.2 um and P = 69 um, ten
+  times the SRAM pin grid, which gives 12.0 mV. A strap end carries 1.9 mA,
+  0.6 mA/um against the limit of 10.2 mA/um.
+- met4: between two met5 straps of its net the drop is 0.014 mV. The pitch
+  is set instead by the SRAM channels: at 40.48 um both nets cross every
+  channel. The 1.6 um width holds a via4 array.
+- met1: a rail every 5.44 um, fed every 40.48 um, drops 0.006 mV.
+- Ring and pins: on the east and west edges the pins sit on the strap ends,
+  so no strap current passes through the ring. On the north and south edges
+  a pin every 69 um feeds at most two met4 straps (1.4 mA) through 69 um of
+  8 um met5, under 0.1 mV. A ring fed from its north and south sides alone
+  would carry about 18 mA over 900 um and drop about 32 mV.
+- Vias: an SRAM (4.4 mA) is fed over at least six crossings per net, 0.37 mA
+  per via4 cut against the limit of 2.49 mA.
+
+The estimate totals 12.1 mV against 36 mV. The remaining margin covers the
+uneven load of the SRAM rows, the dense canceller and the detector.
+
+Clock tree
+----------
+
+``clk_sym`` enters at the southwest corner. The farthest registers are about
+2.3 mm from the pin to the centre of the sinks and another 1.9 mm from
+there, and all must be reached within 4.5 ns of insertion delay and 0.6 ns
+of skew at a clock slew of 0.40 ns. Sign-off also holds the slew at every
+register clock pin to 150 ps at the typical corner (about 0.23 ns at the
+slow corner), so the leaves are sized for that.
+
+A tree of buffers every 400 um spends about 1 ns a millimetre under the
+derate and would miss the limit. The plan is a pre-placed trunk of large
+clock inverter pairs (sky130_fd_sc_hd__clkinv_16 class) about every 800 um
+on double-width met5, from the pin to the centre of the sinks, then an
+H-tree of the same kind over the centre band to sixteen regional drivers,
+then the clock gates one level above the leaf buffers. Every net above the
+leaf buffers, the port net included, uses the non-default rule of double
+width and spacing on met4 and met5. Leaf nets use met1 to met3 with default
+rules. The budget at the slow corner is about 1.1 ns of trunk, 0.9 ns of
+H-tree, 0.8 ns of gate and 0.6 ns of leaf, 3.4 ns in all. SRAM clock pins
+hang on the register tree at the mean arrival, and so do port registers,
+since sign-off holds port registers within 300 ps of the mean. ``clk_reg``
+has its own small tree on the east edge.

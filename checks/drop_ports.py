@@ -1,0 +1,22 @@
+import re
+import sys
+
+source, target, *ports = sys.argv[1:]
+text = open(source).read()
+
+header = re.search(r"^module\s+\w+\s*\((.*?)\);", text, re.S | re.M)
+if not header:
+    sys.exit(f"{source}: no module header")
+names = [name.strip() for name in header.group(1).split(",")]
+missing = [port for port in ports if port not in names]
+if missing:
+    sys.exit(f"{source}: no port {', '.join(missing)}")
+kept = ",\n    ".join(name for name in names if name not in ports)
+text = text[:header.start(1)] + kept + text[header.end(1):]
+
+for port in ports:
+    text, count = re.subn(rf"^(\s*)output(\s+(?:\[[^]]*\]\s*)?{re.escape(port)}\s*;)", r"\1wire\2", text, flags=re.M)
+    if count != 1:
+        sys.exit(f"{source}: {count} declarations of {port}")
+
+open(target, "w").write(text)

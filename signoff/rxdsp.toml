@@ -20,10 +20,12 @@ sdc = ["flow/constraints/rxdsp_shift.sdc"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tests/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "build/grade/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 model = ["tests/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
+lef = "build/grade/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 # PORT BUDGETS OF OUR OWN
 # The scan ports have the project's own budget. The functional ports keep their
@@ -71,5 +73,52 @@ output_ns = [0.0, 18.0]
 
 # SRAM PINS
 [[timing.macro_pin]]
-name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the kit's 0.04 ns slew limit on SRAM address and mask pins is met by no cell; these pins are held to the design's 0.75 ns"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_sym_n"]
+to = ["u_sym_reset.meta", "u_sym_reset.released"]
+modes = ["func"]
+reason = "symbol-domain reset pin, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset.meta", "u_reg_reset.released"]
+modes = ["func"]
+reason = "register-domain reset pin, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_sym_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in test mode both reset pins reach every flop and clock gate directly, so that the tester controls the resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.forward", "u_regs.done"]
+reason = "request level into the symbol domain and completion level back, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.alive"]
+reason = "the symbol domain's alive flag, cleared by its reset and set by its first edge, reaches the register side through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_addr", "u_regs.held_wdata", "u_regs.held_wr"]
+reason = "address, data and direction are held while the forwarded request is high, and the symbol side loads them only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.sym_rdata"]
+reason = "read data are held while the completion is high, and the register side captures them only on its synchronized completion"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from clk_reg to clk_sym flops"

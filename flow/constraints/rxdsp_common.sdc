@@ -50,9 +50,11 @@ set_false_path -hold -from [get_ports {rst_sym_n rst_reg_n}]
 
 # REGISTER PORT CROSSING
 # The two clocks are asynchronous. Held buses cross flop to flop, qualified by synchronized levels,
-# so every crossing path is bounded to one symbol period and has no hold check.
-set_max_delay -ignore_clock_latency 9.615 -from [get_clocks clk_reg] -to [get_clocks clk_sym]
-set_max_delay -ignore_clock_latency 9.615 -from [get_clocks clk_sym] -to [get_clocks clk_reg]
+# so every crossing path is bounded to one symbol period and has no hold check. The mode sets the
+# bound: one functional symbol period, or one shift period, where scan_en and the chains that run
+# through clk_reg flops cross between the two tester clocks.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_reg] -to [get_clocks clk_sym]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_sym] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_sym]
 set_false_path -hold -from [get_clocks clk_sym] -to [get_clocks clk_reg]
 

@@ -7,4 +7,5 @@ create_clock -name clk_reg -period 40.0 [get_ports clk_reg]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+set crossing_bound 9.615
 source [file join [file dirname [info script]] rxdsp_common.sdc]

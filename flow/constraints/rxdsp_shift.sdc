@@ -6,6 +6,7 @@ create_clock -name clk_reg -period 40.0 [get_ports clk_reg]
 # Shift and capture at 25 MHz: the resets reach the flops directly, and scan_en is a timed input.
 set_case_analysis 1 [get_ports test_mode]
 
+set crossing_bound 40.0
 source [file join [file dirname [info script]] rxdsp_common.sdc]
 
 # SCAN ENABLE

@@ -43,6 +43,9 @@ UNIT_CFG_RESET = (0x0002, 0x0001, 0x0001, 0x0006, 0x0008)
 # It covers the oldest window read, t(m - 3980 - 15).
 ORIGIN = 4096
 
+# SATURATION RECORD
+CLIPPED = ("FFE", "dense", "window", "G1", "G2", "P1", "P2", "z", "ted_err")
+
 BRANCHES = np.arange(27)
 BRANCH_A0 = VALUE[BRANCHES // 9]
 BRANCH_A1 = VALUE[(BRANCHES // 3) % 3]
@@ -93,8 +96,12 @@ class RxDsp:
         self.blank_until = [-1] * WINDOWS
         self.hold_until = [-1] * WINDOWS
         self.update_count = [0] * WINDOWS
-        self.slides = [[] for _ in range(WINDOWS)]
+        self.slides = [[] for _ in range(WINDOWS)]  # edge, new offset, update count, end-tap lead
         self.blocked_slides = [0] * WINDOWS
+        self.short_of_margin = [0] * WINDOWS
+
+        # SATURATION EVENTS, LOW END AND HIGH END
+        self.clips = {name: [0, 0] for name in CLIPPED}
 
         # PER-INDEX HISTORY
         self.x = np.zeros(size, dtype=np.int64)
@@ -177,6 +184,14 @@ class RxDsp:
     def used_predictors(self):
         return self.pred1 >> 11, self.pred2 >> 11
 
+    # SATURATION
+
+    def clamp(self, name, value, bits=16):
+        result = saturate(value, bits)
+        self.clips[name][0] += int(np.count_nonzero(value < result))
+        self.clips[name][1] += int(np.count_nonzero(value > result))
+        return result
+
     # UPDATES
 
     def unit_due(self, unit, m):
@@ -191,11 +206,11 @@ class RxDsp:
         data = np.sign(self.recent(self.x, m, 16))
         delta = -self.unit_step(FFE) * error * data
         delta[2] = 0
-        self.ffe = saturate(self.ffe + delta, 16)
+        self.ffe = self.clamp("FFE", self.ffe + delta)
 
     def update_dense(self, m, error):
         data = self.recent(self.t, m, self.dense_taps)
-        self.dense = saturate(self.dense + self.unit_step(DENSE) * error * data, 16)
+        self.dense = self.clamp("dense", self.dense + self.unit_step(DENSE) * error * data)
 
     def slide_direction(self, w):
         magnitude = np.abs(self.window[w] >> 4)
@@ -204,9 +219,18 @@ class RxDsp:
             return -1
         if np.all(magnitude[15] >= magnitude[:15] + margin):
             return 1
+        if magnitude[0] > magnitude[1:].max() or magnitude[15] > magnitude[:15].max():
+            self.short_of_margin[w] += 1
         return 0
 
+    def end_tap_excess(self, w, direction):
+        magnitude = np.abs(self.window[w] >> 4)
+        if direction < 0:
+            return int(magnitude[0] - magnitude[1:].max())
+        return int(magnitude[15] - magnitude[:15].max())
+
     def slide(self, w, direction, edge):
+        record = (edge, self.offset[w] + direction, self.update_count[w], self.end_tap_excess(w, direction))
         if direction < 0:
             self.window[w, 1:] = self.window[w, :-1].copy()
             self.window[w, 0] = 0
@@ -215,7 +239,7 @@ class RxDsp:
             self.window[w, 15] = 0
         self.offset[w] += direction
         self.start_reload(w, edge)
-        self.slides[w].append((edge, self.offset[w]))
+        self.slides[w].append(record)
 
     def update_window(self, w, m, error, edge):
         if edge <= self.hold_until[w]:
@@ -235,19 +259,20 @@ class RxDsp:
                 return
 
         data = self.recent(self.t, m - self.offset[w], WINDOW_TAPS)
-        self.window[w] = saturate(self.window[w] + self.unit_step(WINDOW) * error * data, 16)
+        self.window[w] = self.clamp("window", self.window[w] + self.unit_step(WINDOW) * error * data)
         self.update_count[w] = min(self.update_count[w] + 1, 255)
 
     def update_target(self, m, error):
-        data = np.array([self.at(self.ahat, m - 1), self.at(self.ahat, m - 2)])
-        self.target = saturate(self.target + self.unit_step(TARGET) * error * data, 16)
+        step = self.unit_step(TARGET) * error
+        self.target[0] = self.clamp("G1", self.target[0] + step * self.at(self.ahat, m - 1))
+        self.target[1] = self.clamp("G2", self.target[1] + step * self.at(self.ahat, m - 2))
 
     def update_predictor(self, m):
         b = self.at(self.update_branch, m)
         residual = self.at(self.residual_sign, m)
         step = self.unit_step(PREDICTOR)
-        self.pred1[b] = saturate(self.pred1[b] + step * residual * self.at(self.history1_sign, m), 16)
-        self.pred2[b] = saturate(self.pred2[b] + step * residual * self.at(self.history2_sign, m), 16)
+        self.pred1[b] = self.clamp("P1", self.pred1[b] + step * residual * self.at(self.history1_sign, m))
+        self.pred2[b] = self.clamp("P2", self.pred2[b] + step * residual * self.at(self.history2_sign, m))
 
     def apply_updates(self, edge):
         m = edge - UPDATE_EDGE
@@ -276,7 +301,7 @@ class RxDsp:
                 continue
             data = self.recent(self.t, k - self.offset[w], WINDOW_TAPS)
             window_estimate += int(np.dot(self.window[w] >> 4, data))
-        return saturate(y - dense_estimate - window_estimate, 12)
+        return self.clamp("z", y - dense_estimate - window_estimate, 12)
 
     def detect(self, n):
         g1, g2 = (self.used_target() >> 4).tolist()
@@ -349,7 +374,7 @@ class RxDsp:
         z0 = int(self.at(self.z, n))
         z1 = int(self.at(self.z, n - 1))
         product = z0 * int(self.at(self.yt, n - 1)) - z1 * int(self.at(self.yt, n))
-        return saturate(product >> 8, 12)
+        return self.clamp("ted_err", product >> 8, 12)
 
     # ONE EDGE
 

@@ -68,7 +68,11 @@
       "+test=windows",
       "+test=code10",
       "+test=decimated",
-      "+test=ted"
+      "+test=ted",
+      "+test=early",
+      "+test=saturate",
+      "+test=windows2",
+      "+test=ties"
     ],
     "timescale": "1ns/1ps"
   },

@@ -8,14 +8,14 @@ module rxdsp_tb;
   // CASE FORMAT
   localparam int CASE_DEPTH = 65536;
   localparam int CONFIG_DEPTH = 4096;
-  localparam int TRAFFIC_START = 2048;
   localparam int CONFIG_GUARD = 200;
   localparam logic [31:0] END_MARK = 32'hFFFF_FFFF;
 
   // FIXED TIMING
   localparam int LATENCY = 80;
   localparam int RX_VALID_EDGE = DECISION_EDGE;
-  localparam int TED_VALID_EDGE = 15;
+  localparam int TED_EDGE = 14;
+  localparam int TED_VALID_EDGE = TED_EDGE + 1;
   localparam int STATUS_FILL_INDEX = 4096;
 
   // BENCH LIMITS
@@ -29,12 +29,37 @@ module rxdsp_tb;
   localparam int THROUGHPUT_WINDOW = 10000;
   localparam int LATENCY_SEARCH_MIN = 40;
   localparam int LATENCY_SEARCH_MAX = 120;
+  localparam int PUSH_EDGES = 140;
+  localparam int PUSH_OFFSET = 40;
+  localparam int PUSH_STEP = 5;
+
+  // TIES RUN
+  localparam int TRELLIS_RING = 64;
+  localparam int TRELLIS_DENSE = 64;
+  localparam int TRELLIS_BURST = 12;
+  localparam int TRELLIS_SETTLE = 20;
+  localparam int TRELLIS_TAIL = 40;
+  localparam int TRELLIS_LEAD = 100;
+  localparam int TRELLIS_TRAFFIC = 1500;
+  localparam int TRELLIS_MIN_TIES = 20;
+  localparam int TRELLIS_QUIET = 300;
 
   typedef enum int {
     INPUT_ZERO,
     INPUT_CASE,
-    INPUT_RANDOM
+    INPUT_RANDOM,
+    INPUT_ECHO,
+    INPUT_TRELLIS
   } input_mode_t;
+
+  typedef enum int {
+    TRELLIS_PLAIN,
+    TRELLIS_PAIRS,
+    TRELLIS_DUOBINARY,
+    TRELLIS_DICODE,
+    TRELLIS_TARGET,
+    TRELLIS_MIXED
+  } trellis_kind_t;
 
   // PORTS
   logic        clk_sym;
@@ -84,17 +109,22 @@ module rxdsp_tb;
   logic port_armed;
   int   port_errors;
   int   port_acks;
+  int   port_timed;
+  int   port_untimed;
 
   rxdsp_tb_port_monitor port_monitor (
     .clk_reg     (clk_reg),
     .rst_reg_n   (rst_reg_n),
+    .rst_sym_n   (rst_sym_n),
     .armed       (port_armed),
     .reg_req     (reg_req),
     .reg_wr      (reg_wr),
     .reg_ack     (reg_ack),
     .reg_rdata   (reg_rdata),
-    .error_count (port_errors),
-    .ack_count   (port_acks)
+    .error_count   (port_errors),
+    .ack_count     (port_acks),
+    .timed_count   (port_timed),
+    .untimed_count (port_untimed)
   );
 
   // RUN STATE
@@ -114,6 +144,11 @@ module rxdsp_tb;
   int          compared_edges;
   int          mismatch_count;
   int          dense_count;
+  logic [1:0]  sent_symbols [1024];
+  int          echo_delay;
+  int          echo_sign;
+  int          planned_edge;
+  bit          echo_draining;
 
   // CASE DATA
   logic [31:0] stim_memory [0:CASE_DEPTH-1];
@@ -121,6 +156,49 @@ module rxdsp_tb;
   logic [31:0] config_memory [0:CONFIG_DEPTH-1];
   int          case_length;
   int          config_length;
+  int          traffic_start;          // K0 of the case
+  int          k0_override;
+
+  // TRELLIS REFERENCE STATE
+  bit          trellis_active;
+  bit          trellis_open;           // indices stepped now are compared
+  int          trellis_first;
+  int          trellis_last;
+  int          trellis_burst_start;
+  int          trellis_traffic_end;
+  trellis_kind_t trellis_kind;
+  int          trellis_run_left;       // samples left in a repeated run
+  int          trellis_previous [2];
+  logic [11:0] trellis_address [$];
+  logic [15:0] trellis_written [$];
+  int          trellis_ffe [16];
+  int          trellis_dense [TRELLIS_DENSE];
+  int          trellis_g1;
+  int          trellis_g2;
+  int          trellis_p1 [27];
+  int          trellis_p2 [27];
+  int          trellis_x [16];
+  int          trellis_t [TRELLIS_DENSE];
+  int          trellis_z [TRELLIS_RING];
+  int          trellis_target [TRELLIS_RING];
+  int          trellis_best [TRELLIS_RING];
+  int          trellis_decided [TRELLIS_RING];
+  bit          trellis_adapting;       // target and predictor updates followed
+  int          trellis_decimation;
+  int          trellis_g_register [2];
+  int          trellis_p_register [54];
+  int          trellis_updates;
+  logic [15:0] trellis_metric [9];
+  logic [1:0]  trellis_decision [TRELLIS_RING][9];
+  bit          trellis_window [0:CASE_DEPTH-1];
+  logic [1:0]  trellis_rx [0:CASE_DEPTH-1];
+  logic [11:0] trellis_ted [0:CASE_DEPTH-1];
+  bit          trellis_check_rx [0:CASE_DEPTH-1];
+  bit          trellis_check_ted [0:CASE_DEPTH-1];
+  int          acs_ties [4];
+  int          best_ties_zero;
+  int          best_ties_other;
+  int          metric_wraps;
 
   // OBSERVED OUTPUTS
   logic [1:0]  observed_symbol [0:CASE_DEPTH-1];
@@ -235,6 +313,21 @@ module rxdsp_tb;
                                word[13:12], word[14], $signed(word[26:15]), word[27]));
       end
     end
+
+    // trellis reference
+    if (trellis_active && e < CASE_DEPTH && (trellis_check_rx[e] || trellis_check_ted[e])) begin
+      compared_edges = compared_edges + 1;
+      if (trellis_check_rx[e] && rx_sym !== trellis_rx[e]) begin
+        mismatch_count = mismatch_count + 1;
+        report_error($sformatf("trellis reference, edge %0d: rx_sym %b, expected %b for time %0d",
+                               e, rx_sym, trellis_rx[e], e - DECISION_EDGE));
+      end
+      if (trellis_check_ted[e] && ted_err !== trellis_ted[e]) begin
+        mismatch_count = mismatch_count + 1;
+        report_error($sformatf("trellis reference, edge %0d: ted_err %0d, expected %0d for time %0d",
+                               e, $signed(ted_err), $signed(trellis_ted[e]), e - TED_EDGE));
+      end
+    end
   endtask
 
   // SYMBOL INPUT DRIVE
@@ -265,11 +358,32 @@ module rxdsp_tb;
         adc_data = value[9:0];
         tx_sym = value[11:10];
       end
+      INPUT_ECHO: begin
+        // symbols are drawn three edges ahead, for the dense taps before the main FFE tap
+        while (planned_edge < next + FFE_MAIN_TAP) begin
+          planned_edge = planned_edge + 1;
+          value = echo_draining ? 0 : next_random();
+          sent_symbols[planned_edge & 1023] = value[1:0];
+        end
+        tx_sym = sent_symbols[next & 1023];
+        adc_data = 10'(echo_sign * 511 * symbol_of_code(sent_symbols[(next - echo_delay) & 1023]));
+      end
+      INPUT_TRELLIS: begin
+        trellis_input(next);
+      end
       default: begin
         adc_data = '0;
         tx_sym = '0;
       end
     endcase
+
+    if (input_mode != INPUT_ECHO) begin
+      sent_symbols[next & 1023] = tx_sym;
+      planned_edge = next;
+    end
+    if (trellis_active && next < CASE_DEPTH) begin
+      trellis_step(next, adc_data, tx_sym);
+    end
   endtask
 
   // Outputs are sampled and inputs changed half a cycle away from the capturing edge, to avoid races with the DUT.
@@ -285,10 +399,48 @@ module rxdsp_tb;
   end
 
   // CASE LOADING
+  // K and K0 of a case from tests/cases/index.txt, unless +k0 gives K0
+  task automatic read_case_index(input string name, output int listed_length);
+    int    index_file;
+    string line;
+    string listed_name;
+    int    length;
+    int    start;
+    bit    found;
+
+    listed_length = -1;
+    found = 1'b0;
+    index_file = $fopen("tests/cases/index.txt", "r");
+    if (index_file == 0) begin
+      report_error("no case index tests/cases/index.txt");
+    end else begin
+      while (!found && $fgets(line, index_file) > 0) begin
+        if ($sscanf(line, "%s %d %d", listed_name, length, start) == 3 && listed_name == name) begin
+          found = 1'b1;
+          listed_length = length;
+          traffic_start = start;
+        end
+      end
+      $fclose(index_file);
+    end
+
+    if (k0_override >= 0) begin
+      traffic_start = k0_override;
+    end else if (!found) begin
+      report_error($sformatf("case %s is not listed in tests/cases/index.txt", name));
+    end
+    if (traffic_start < 0) begin
+      report_error($sformatf("case %s has K0 %0d", name, traffic_start));
+      traffic_start = 0;
+    end
+  endtask
+
   task automatic load_case(input string name);
     string path;
     int format_errors;
+    int listed_length;
     case_name = name;
+    read_case_index(name, listed_length);
 
     for (int i = 0; i < CASE_DEPTH; i++) begin
       stim_memory[i] = END_MARK;
@@ -315,8 +467,14 @@ module rxdsp_tb;
     end
 
     // sanity of the files
-    if (case_length <= TRAFFIC_START) begin
-      report_error($sformatf("case %s has %0d indices, no traffic after index %0d", name, case_length, TRAFFIC_START));
+    if (case_length == 0) begin
+      report_error($sformatf("case %s has no stimulus in tests/cases/%s.stim.hex", name, name));
+    end
+    if (listed_length >= 0 && listed_length != case_length) begin
+      report_error($sformatf("case %s has %0d indices, the index lists %0d", name, case_length, listed_length));
+    end
+    if (case_length <= traffic_start) begin
+      report_error($sformatf("case %s has %0d indices, no traffic after index %0d", name, case_length, traffic_start));
     end
     if (config_length == CONFIG_DEPTH) begin
       report_error($sformatf("case %s register list has no end mark", name));
@@ -332,14 +490,14 @@ module rxdsp_tb;
       if (stim_memory[i][31:28] != 4'h0) begin
         format_errors = format_errors + 1;
       end
-      if (i < TRAFFIC_START && stim_memory[i][11:0] != 12'h000) begin
+      if (i < traffic_start && stim_memory[i][11:0] != 12'h000) begin
         format_errors = format_errors + 1;
       end
     end
     if (format_errors != 0) begin
       report_error($sformatf("case %s breaks the stimulus format at %0d indices", name, format_errors));
     end
-    $display("case %s: %0d indices, %0d register writes", name, case_length, config_length);
+    $display("case %s: %0d indices from K0 = %0d, %0d register writes", name, case_length, traffic_start, config_length);
   endtask
 
   // REGISTER MAP
@@ -552,9 +710,9 @@ module rxdsp_tb;
     if (config_length > 0) begin
       $display("case %s: register writes ended at index %0d", case_name, symbol_edge);
     end
-    if (config_length > 0 && symbol_edge > TRAFFIC_START - CONFIG_GUARD) begin
+    if (config_length > 0 && symbol_edge > traffic_start - CONFIG_GUARD) begin
       report_error($sformatf("register writes of case %s ended after index %0d, later than %0d",
-                             case_name, symbol_edge, TRAFFIC_START - CONFIG_GUARD));
+                             case_name, symbol_edge, traffic_start - CONFIG_GUARD));
     end
 
     register_read(ADDR_DENSE_COUNT, value);
@@ -573,7 +731,7 @@ module rxdsp_tb;
       if (later_write || address == ADDR_STATUS) begin
         continue;
       end
-      if (symbol_edge > TRAFFIC_START) begin
+      if (symbol_edge > traffic_start) begin
         break;
       end
       check_register(address, stored_value(address, data), "case register write");
@@ -681,14 +839,14 @@ module rxdsp_tb;
 
   task automatic finish_case_latency();
     int first;
-    first = TRAFFIC_START + (case_length - TRAFFIC_START) / 2;
+    first = traffic_start + (case_length - traffic_start) / 2;
     measure_latency(first, case_length - 1, 0.9);
   endtask
 
   task automatic run_workload();
     run_case_start(case_name);
     wait_for_edge(case_length - 1);
-    measure_throughput(TRAFFIC_START, case_length - 1);
+    measure_throughput(traffic_start, case_length - 1);
     finish_case_latency();
   endtask
 
@@ -696,7 +854,7 @@ module rxdsp_tb;
     run_case_start(case_name);
     wait_for_edge(case_length - 1);
     finish_case_latency();
-    measure_error_rate(case_length - (case_length - TRAFFIC_START) / 4, case_length - 1, 0.01);
+    measure_error_rate(case_length - (case_length - traffic_start) / 4, case_length - 1, 0.01);
   endtask
 
   task automatic run_code10();
@@ -729,16 +887,11 @@ module rxdsp_tb;
     finish_case_latency();
   endtask
 
-  task automatic run_windows();
+  // offsets stay inside the span while the windows slide
+  task automatic poll_window_offsets();
     logic [15:0] offset [4];
-    int at_lower_end;
-    int at_upper_end;
     int next_poll;
-
-    run_case_start(case_name);
-
-    // offsets stay inside the span while the windows slide
-    next_poll = TRAFFIC_START;
+    next_poll = traffic_start;
     while (next_poll < case_length - 400) begin
       wait_for_edge(next_poll);
       for (int w = 0; w < 4; w++) begin
@@ -750,7 +903,15 @@ module rxdsp_tb;
       $display("window offsets near index %0d: %0d %0d %0d %0d", next_poll, offset[0], offset[1], offset[2], offset[3]);
       next_poll = next_poll + 2048;
     end
+  endtask
 
+  task automatic run_windows();
+    logic [15:0] offset [4];
+    int at_lower_end;
+    int at_upper_end;
+
+    run_case_start(case_name);
+    poll_window_offsets();
     wait_for_edge(case_length - 1);
     at_lower_end = 0;
     at_upper_end = 0;
@@ -771,6 +932,37 @@ module rxdsp_tb;
     finish_case_latency();
   endtask
 
+  task automatic run_windows2();
+    logic [15:0] offset [4];
+    run_case_start(case_name);
+    poll_window_offsets();
+    wait_for_edge(case_length - 1);
+    for (int w = 0; w < 4; w++) begin
+      register_read(ADDR_WIN_OFFSET + 12'(w), offset[w]);
+      if (int'(offset[w]) < OFFSET_MIN || int'(offset[w]) > OFFSET_MAX) begin
+        report_error($sformatf("window %0d offset %0d outside the span at the end", w, offset[w]));
+      end
+    end
+    $display("window offsets at the end: %0d %0d %0d %0d", offset[0], offset[1], offset[2], offset[3]);
+    finish_case_latency();
+  endtask
+
+  // traffic from index 0, straight after the reset
+  task automatic run_early();
+    run_case_start(case_name);
+    if (traffic_start != 0) begin
+      report_error($sformatf("early case starts its traffic at index %0d, not 0", traffic_start));
+    end
+    wait_for_edge(case_length - 1);
+    finish_case_latency();
+  endtask
+
+  // bit-exact only: the case drives the datapath into saturation
+  task automatic run_saturate();
+    run_case_start(case_name);
+    wait_for_edge(case_length - 1);
+  endtask
+
   // timing-error mean at lock
   task automatic run_ted();
     int first;
@@ -785,7 +977,7 @@ module rxdsp_tb;
     wait_for_edge(case_length - 1);
     finish_case_latency();
 
-    first = TRAFFIC_START + 2048;
+    first = traffic_start + 2048;
     samples = 0;
     sum = 0.0;
     square_sum = 0.0;
@@ -811,6 +1003,623 @@ module rxdsp_tb;
     end
     if (mean > sigma / 8.0 || mean < -sigma / 8.0) begin
       report_error($sformatf("timing-error mean %0.4f beyond sigma/8 = %0.4f", mean, sigma / 8.0));
+    end
+  endtask
+
+  // TRELLIS REFERENCE
+  // Each phase starts with a burst that saturates every branch metric, which makes all path metrics equal
+  // and every decision 0 within a few edges, so the block and the reference agree from there on whatever
+  // came before.
+  task automatic trellis_reset();
+    trellis_active = 1'b1;
+    trellis_open = 1'b1;
+    trellis_first = 0;
+    trellis_last = -1;
+    trellis_burst_start = -TRELLIS_LEAD;
+    trellis_traffic_end = -TRELLIS_LEAD;
+    trellis_kind = TRELLIS_PLAIN;
+    trellis_run_left = 0;
+    trellis_previous = '{0, 0};
+    for (int i = 0; i < 16; i++) begin
+      trellis_ffe[i] = (i == FFE_MAIN_TAP) ? int'($signed(FFE_MAIN_RESET)) >>> 4 : 0;
+      trellis_x[i] = 0;
+    end
+    for (int j = 0; j < TRELLIS_DENSE; j++) begin
+      trellis_dense[j] = 0;
+      trellis_t[j] = 0;
+    end
+    trellis_g1 = 0;
+    trellis_g2 = 0;
+    for (int b = 0; b < 27; b++) begin
+      trellis_p1[b] = 0;
+      trellis_p2[b] = 0;
+    end
+    trellis_adapting = 1'b0;
+    trellis_decimation = 0;
+    trellis_updates = 0;
+    trellis_g_register = '{0, 0};
+    for (int i = 0; i < 54; i++) begin
+      trellis_p_register[i] = 0;
+    end
+    for (int i = 0; i < TRELLIS_RING; i++) begin
+      trellis_z[i] = 0;
+      trellis_target[i] = 0;
+      trellis_best[i] = 0;
+      trellis_decided[i] = 0;
+      for (int s = 0; s < 9; s++) begin
+        trellis_decision[i][s] = 2'd0;
+      end
+    end
+    for (int s = 0; s < 9; s++) begin
+      trellis_metric[s] = 16'h0000;
+    end
+    for (int i = 0; i < CASE_DEPTH; i++) begin
+      trellis_window[i] = 1'b0;
+      trellis_check_rx[i] = 1'b0;
+      trellis_check_ted[i] = 1'b0;
+      trellis_rx[i] = 2'b00;
+      trellis_ted[i] = 12'h000;
+    end
+    acs_ties = '{0, 0, 0, 0};
+    best_ties_zero = 0;
+    best_ties_other = 0;
+    metric_wraps = 0;
+  endtask
+
+  // state digits 0, 1, 2 stand for the symbols 0, +1, -1
+  function automatic int symbol_of_digit(input int digit);
+    return (digit == 1) ? 1 : (digit == 2) ? -1 : 0;
+  endfunction
+
+  function automatic int symbol_of_code(input logic [1:0] code);
+    return (code == SYM_POS) ? 1 : (code == SYM_NEG) ? -1 : 0;
+  endfunction
+
+  function automatic logic [1:0] code_of_digit(input int digit);
+    return (digit == 1) ? SYM_POS : (digit == 2) ? SYM_NEG : SYM_ZERO;
+  endfunction
+
+  function automatic int saturate(input int value, input int bits);
+    int high;
+    high = (1 << (bits - 1)) - 1;
+    if (value > high) begin
+      return high;
+    end
+    if (value < -high - 1) begin
+      return -high - 1;
+    end
+    return value;
+  endfunction
+
+  // A is below B when (A - B) mod 2^16 >= 2^15
+  function automatic bit metric_below(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] difference;
+    difference = a - b;
+    return difference[15];
+  endfunction
+
+  task automatic trellis_step(input int k, input logic [9:0] sample, input logic [1:0] code);
+    int y;
+    int echo;
+    int z;
+    int product;
+
+    // FFE, dense canceller, sum node
+    trellis_x[k & 15] = int'($signed(sample));
+    trellis_t[k & (TRELLIS_DENSE - 1)] = symbol_of_code(code);
+    y = 0;
+    for (int i = 0; i < 16; i++) begin
+      y = y + trellis_ffe[i] * trellis_x[(k - i) & 15];
+    end
+    y = y >>> 8;
+    echo = 0;
+    for (int j = 0; j < TRELLIS_DENSE; j++) begin
+      echo = echo + trellis_dense[j] * trellis_t[(k - j) & (TRELLIS_DENSE - 1)];
+    end
+    z = saturate(y - echo, 12);
+    trellis_z[k & (TRELLIS_RING - 1)] = z;
+    trellis_window[k] = trellis_open || (k >= trellis_first && k <= trellis_last);
+
+    trellis_detect(k);
+    if (k % 16 == 15) begin
+      trellis_traceback(k);
+    end
+
+    // timing error
+    if (k >= 1 && k + TED_EDGE < CASE_DEPTH) begin
+      product = z * trellis_target[(k - 1) & (TRELLIS_RING - 1)]
+              - trellis_z[(k - 1) & (TRELLIS_RING - 1)] * trellis_target[k & (TRELLIS_RING - 1)];
+      trellis_ted[k + TED_EDGE] = 12'(saturate(product >>> 8, 12));
+      trellis_check_ted[k + TED_EDGE] = trellis_window[k];
+    end
+  endtask
+
+  task automatic trellis_detect(input int n);
+    logic [15:0] next_metric [9];
+    logic [15:0] candidate [3];
+    logic [15:0] lowest;
+    int zd [3];
+    int gd1;
+    int gd2;
+    int state;
+    int start;
+    int a3;
+    int a4;
+    int branch;
+    int error0;
+    int error1;
+    int error2;
+    int residual;
+    int level;
+    int chosen;
+    int best;
+    logic [2:0] tie_set;
+    int tied_states;
+
+    gd1 = trellis_g1 >>> 4;
+    gd2 = trellis_g2 >>> 4;
+    for (int i = 0; i < 3; i++) begin
+      zd[i] = trellis_z[(n - i) & (TRELLIS_RING - 1)] >>> 4;
+    end
+
+    // add-compare-select
+    for (int a = 0; a < 3; a++) begin
+      for (int a1 = 0; a1 < 3; a1++) begin
+        state = 3 * a + a1;
+        for (int a2 = 0; a2 < 3; a2++) begin
+          start = 3 * a1 + a2;
+          a3 = trellis_decision[(n - 1) & (TRELLIS_RING - 1)][start];
+          a4 = trellis_decision[(n - 2) & (TRELLIS_RING - 1)][3 * a2 + a3];
+          branch = 9 * a + 3 * a1 + a2;
+          error0 = zd[0] - (16 * symbol_of_digit(a) + gd1 * symbol_of_digit(a1) + gd2 * symbol_of_digit(a2));
+          error1 = zd[1] - (16 * symbol_of_digit(a1) + gd1 * symbol_of_digit(a2) + gd2 * symbol_of_digit(a3));
+          error2 = zd[2] - (16 * symbol_of_digit(a2) + gd1 * symbol_of_digit(a3) + gd2 * symbol_of_digit(a4));
+          residual = 16 * error0 - trellis_p1[branch] * error1 - trellis_p2[branch] * error2;
+          level = ((residual < 0) ? -residual : residual) >>> 3;
+          if (level > 63) begin
+            level = 63;
+          end
+          candidate[a2] = trellis_metric[start] + 16'(level * level);
+        end
+        chosen = 0;
+        for (int a2 = 1; a2 < 3; a2++) begin
+          if (metric_below(candidate[a2], candidate[chosen])) begin
+            chosen = a2;
+          end
+        end
+        next_metric[state] = candidate[chosen];
+        trellis_decision[n & (TRELLIS_RING - 1)][state] = 2'(chosen);
+
+        // tie and wrap counts
+        if (trellis_window[n]) begin
+          lowest = candidate[chosen];
+          tie_set = {candidate[2] == lowest, candidate[1] == lowest, candidate[0] == lowest};
+          case (tie_set)
+            3'b011: acs_ties[0] = acs_ties[0] + 1;
+            3'b101: acs_ties[1] = acs_ties[1] + 1;
+            3'b110: acs_ties[2] = acs_ties[2] + 1;
+            3'b111: acs_ties[3] = acs_ties[3] + 1;
+            default: begin
+            end
+          endcase
+          for (int i = 0; i < 3; i++) begin
+            if (candidate[i] != lowest && metric_below(lowest, candidate[i]) != (lowest < candidate[i])) begin
+              metric_wraps = metric_wraps + 1;
+            end
+          end
+        end
+      end
+    end
+    trellis_metric = next_metric;
+
+    // best state, the lowest number on a tie
+    best = 0;
+    for (int s = 1; s < 9; s++) begin
+      if (metric_below(next_metric[s], next_metric[best])) begin
+        best = s;
+      end
+    end
+    trellis_best[n & (TRELLIS_RING - 1)] = best;
+    trellis_target[n & (TRELLIS_RING - 1)] = 256 * symbol_of_digit(best / 3) + trellis_g1 * symbol_of_digit(best % 3)
+                                           + trellis_g2 * symbol_of_digit(trellis_decision[n & (TRELLIS_RING - 1)][best]);
+    if (trellis_window[n]) begin
+      tied_states = 0;
+      for (int s = 0; s < 9; s++) begin
+        if (s != best && next_metric[s] == next_metric[best]) begin
+          tied_states = tied_states + 1;
+        end
+      end
+      if (tied_states > 0 && best == 0) begin
+        best_ties_zero = best_ties_zero + 1;
+      end
+      if (tied_states > 0 && best != 0) begin
+        best_ties_other = best_ties_other + 1;
+      end
+    end
+  endtask
+
+  // traceback of period q at time n = 16q - 1: merge block q - 1, decode block q - 2
+  task automatic trellis_traceback(input int n);
+    int state;
+    int m;
+    state = trellis_best[n & (TRELLIS_RING - 1)];
+    m = n;
+    repeat (16) begin
+      state = 3 * (state % 3) + int'(trellis_decision[m & (TRELLIS_RING - 1)][state]);
+      m = m - 1;
+    end
+    repeat (16) begin
+      if (m >= 0 && m + DECISION_EDGE < CASE_DEPTH) begin
+        trellis_rx[m + DECISION_EDGE] = code_of_digit(state / 3);
+        trellis_check_rx[m + DECISION_EDGE] = trellis_window[m];
+      end
+      if (m >= 0) begin
+        trellis_decided[m & (TRELLIS_RING - 1)] = symbol_of_digit(state / 3);
+      end
+      state = 3 * (state % 3) + int'(trellis_decision[m & (TRELLIS_RING - 1)][state]);
+      m = m - 1;
+    end
+
+    if (trellis_adapting) begin
+      for (int update = n - 31; update <= n - 16; update++) begin
+        if (update >= 0 && update % (1 << trellis_decimation) == 0) begin
+          trellis_update(update);
+        end
+      end
+    end
+  endtask
+
+  function automatic int sign_of(input int value);
+    return (value > 0) ? 1 : (value < 0) ? -1 : 0;
+  endfunction
+
+  // Target and predictor updates of index m at step 0. The phase keeps each register within one used
+  // value, so the detector never sees them move.
+  task automatic trellis_update(input int m);
+    int decided [5];
+    int error;
+    int eh [3];
+    int gd1;
+    int gd2;
+    int branch;
+    int residual;
+
+    for (int i = 0; i < 5; i++) begin
+      decided[i] = trellis_decided[(m - i) & (TRELLIS_RING - 1)];
+    end
+    gd1 = trellis_g1 >>> 4;
+    gd2 = trellis_g2 >>> 4;
+
+    error = trellis_z[m & (TRELLIS_RING - 1)] - (256 * decided[0] + trellis_g1 * decided[1] + trellis_g2 * decided[2]);
+    trellis_g_register[0] = saturate(trellis_g_register[0] + sign_of(error) * decided[1], 16);
+    trellis_g_register[1] = saturate(trellis_g_register[1] + sign_of(error) * decided[2], 16);
+
+    for (int i = 0; i < 3; i++) begin
+      eh[i] = (trellis_z[(m - i) & (TRELLIS_RING - 1)] >>> 4)
+            - (16 * decided[i] + gd1 * decided[i + 1] + gd2 * decided[i + 2]);
+    end
+    branch = 9 * (decided[0] == 1 ? 1 : decided[0] == -1 ? 2 : 0)
+           + 3 * (decided[1] == 1 ? 1 : decided[1] == -1 ? 2 : 0)
+           + (decided[2] == 1 ? 1 : decided[2] == -1 ? 2 : 0);
+    residual = 16 * eh[0] - trellis_p1[branch] * eh[1] - trellis_p2[branch] * eh[2];
+    trellis_p_register[2 * branch] = saturate(trellis_p_register[2 * branch] + sign_of(residual) * sign_of(eh[1]), 16);
+    trellis_p_register[2 * branch + 1] = saturate(trellis_p_register[2 * branch + 1] + sign_of(residual) * sign_of(eh[2]), 16);
+    trellis_updates = trellis_updates + 1;
+
+    if (trellis_g_register[0] >>> 6 != trellis_g1 || trellis_g_register[1] >>> 6 != trellis_g2
+        || trellis_p_register[2 * branch] >>> 11 != trellis_p1[branch]
+        || trellis_p_register[2 * branch + 1] >>> 11 != trellis_p2[branch]) begin
+      report_error($sformatf("target phase left a used value at update %0d; the reference no longer holds", m));
+    end
+  endtask
+
+  // TIES RUN STIMULUS
+  task automatic trellis_input(input int k);
+    int value;
+    int unsigned draw;
+    value = 0;
+    tx_sym = SYM_ZERO;
+    if (k >= trellis_burst_start && k < trellis_burst_start + TRELLIS_BURST) begin
+      value = 511;
+    end else if (k >= trellis_burst_start + TRELLIS_BURST && k < trellis_traffic_end) begin
+      value = trellis_sample();
+      if (trellis_kind == TRELLIS_MIXED) begin
+        draw = next_random();
+        tx_sym = draw[1:0];
+      end
+    end
+    adc_data = 10'(value);
+  endtask
+
+  function automatic int random_symbol();
+    return symbol_of_digit(next_random() % 3);
+  endfunction
+
+  function automatic int random_sign();
+    return (next_random() % 2 == 0) ? 1 : -1;
+  endfunction
+
+  function automatic int clip_sample(input int value);
+    return (value > 511) ? 511 : (value < -512) ? -512 : value;
+  endfunction
+
+  // Here zd = x >>> 2. Ties come at zd = +-8 and |zd| >= 48, on the ambiguous runs of 1 + D and 1 - D,
+  // and after each short burst of the pairs phase, whose predictors tie +1 with -1 there.
+  function automatic int trellis_sample();
+    int a;
+    int a1;
+    int a2;
+    int pick;
+    a = random_symbol();
+    a1 = trellis_previous[0];
+    a2 = trellis_previous[1];
+    trellis_previous = '{a, a1};
+    pick = next_random() % 100;
+
+    case (trellis_kind)
+      TRELLIS_PLAIN: begin
+        if (pick < 30) return random_sign() * 32 + int'(next_random() % 4);
+        if (pick < 45) return (next_random() % 2 == 0) ? 192 + int'(next_random() % 320) : -192 - int'(next_random() % 321);
+        if (pick < 55) return 64 * a;
+        if (pick < 65) return 0;
+        return 64 * a + int'(next_random() % 25) - 12;
+      end
+      TRELLIS_PAIRS: begin
+        if (trellis_run_left > 0) begin
+          trellis_run_left = trellis_run_left - 1;
+          return 511;
+        end
+        if (pick < 40) begin
+          trellis_run_left = 3 + int'(next_random() % 3);
+          return (next_random() % 4 != 0) ? 0 : 4 * (int'(next_random() % 9) - 4);
+        end
+        if (pick < 60) return random_sign() * 32 + int'(next_random() % 4);
+        if (pick < 70) return (next_random() % 2 == 0) ? 511 : -512;
+        return 64 * a + int'(next_random() % 25) - 12;
+      end
+      TRELLIS_TARGET: begin
+        if (pick < 10) return random_sign() * 32 + int'(next_random() % 4);
+        return 64 * a + 16 * a1 + int'(next_random() % 25) - 12;
+      end
+      TRELLIS_DUOBINARY, TRELLIS_DICODE: begin
+        if (trellis_run_left > 0) begin
+          trellis_run_left = trellis_run_left - 1;
+          return 0;
+        end
+        if (pick < 6) begin
+          trellis_run_left = 8 + int'(next_random() % 24);
+          return 0;
+        end
+        if (pick < 16) return random_sign() * (32 + int'(next_random() % 4));
+        if (pick < 24) return random_sign() * (96 + int'(next_random() % 4));
+        if (trellis_kind == TRELLIS_DUOBINARY) return 64 * (a + a1) + int'(next_random() % 9) - 4;
+        return 64 * (a - a1) + int'(next_random() % 9) - 4;
+      end
+      default: begin
+        if (pick < 5) return int'(next_random() % 1024) - 512;
+        return clip_sample(36 * a + 10 * a1 + 4 * a2 + int'(next_random() % 13) - 6);
+      end
+    endcase
+  endfunction
+
+  // coefficients the ties run writes
+  task automatic trellis_list_coefficients();
+    int dense_taps [8];
+    trellis_address = {};
+    trellis_written = {};
+    for (int i = 0; i < 16; i++) begin
+      trellis_address.push_back(ADDR_FFE_TAP + 12'(i));
+    end
+    dense_taps = '{0, 1, 2, 3, 7, 12, 30, TRELLIS_DENSE - 1};
+    if (dense_count < TRELLIS_DENSE) begin
+      dense_taps[7] = dense_count - 1;
+    end
+    for (int i = 0; i < 8; i++) begin
+      trellis_address.push_back(ADDR_DENSE_TAP + 12'(dense_taps[i]));
+    end
+    trellis_address.push_back(ADDR_TARGET_G1);
+    trellis_address.push_back(ADDR_TARGET_G2);
+    for (int i = 0; i < 54; i++) begin
+      trellis_address.push_back(ADDR_PRED + 12'(i));
+    end
+    for (int i = 0; i < trellis_address.size(); i++) begin
+      trellis_written.push_back(reset_value(trellis_address[i]));
+    end
+  endtask
+
+  function automatic logic [15:0] scaled(input int used, input int shift);
+    return 16'((used << shift) | int'(next_random() % (1 << shift)));
+  endfunction
+
+  // Each phase keeps the burst saturating every branch metric: the mixed phase holds |gd1| + |gd2| <= 24,
+  // predictors at most 2 and the main FFE tap 600 above the rest, the target phase predictors of 0 or below.
+  task automatic trellis_draw(input trellis_kind_t kind, output logic [15:0] values [$]);
+    logic [11:0] address;
+    int branch;
+    int a;
+    int a1;
+    values = {};
+    for (int i = 0; i < trellis_address.size(); i++) begin
+      address = trellis_address[i];
+      if (kind != TRELLIS_MIXED) begin
+        values.push_back(16'h0000);
+        if (address == ADDR_FFE_TAP + 12'(FFE_MAIN_TAP)) values[i] = 16'(1024 << 4);
+        if (address == ADDR_TARGET_G1 && kind == TRELLIS_DUOBINARY) values[i] = 16'(256 << 6);
+        if (address == ADDR_TARGET_G1 && kind == TRELLIS_DICODE) values[i] = 16'(-256 << 6);
+        if (address == ADDR_TARGET_G1 && kind == TRELLIS_TARGET) values[i] = 16'(-32766);
+        if (address == ADDR_TARGET_G2 && kind == TRELLIS_TARGET) values[i] = 16'(32740);
+        if (kind == TRELLIS_TARGET && address >= ADDR_PRED) begin
+          values[i] = (int'(address) % 3 == 0) ? 16'(-32766 + int'(next_random() % 4))
+                                                : 16'(((int'(next_random() % 3) - 2) << 11) | 1024);
+        end
+        if (kind == TRELLIS_PAIRS && address >= ADDR_PRED && address[0] == 1'b1) begin
+          branch = (int'(address) - int'(ADDR_PRED)) / 2;
+          a = branch / 9;
+          a1 = (branch / 3) % 3;
+          if (branch % 3 == 0) begin
+            values[i] = scaled((a == 1 || (a == 0 && a1 != 1)) ? 2 : -2, 11);
+          end
+        end
+      end else if (address < ADDR_WIN_TAP) begin
+        if (int'(address) == FFE_MAIN_TAP) begin
+          values.push_back(scaled(1800, 4));
+        end else if (address <= 12'd5) begin
+          values.push_back(scaled(int'(next_random() % 241) - 120, 4));
+        end else begin
+          values.push_back(16'h0000);
+        end
+      end else if (address >= ADDR_DENSE_TAP) begin
+        values.push_back(scaled(int'(next_random() % 241) - 120, 4));
+      end else if (address == ADDR_TARGET_G1 || address == ADDR_TARGET_G2) begin
+        values.push_back(scaled(int'(next_random() % 384) - 192, 6));
+      end else begin
+        values.push_back(scaled(int'(next_random() % 19) - 16, 11));
+      end
+    end
+  endtask
+
+  // used values for the reference
+  task automatic trellis_load(input logic [15:0] values [$]);
+    int value;
+    int branch;
+    for (int i = 0; i < trellis_address.size(); i++) begin
+      value = int'($signed(values[i]));
+      if (trellis_address[i] == ADDR_TARGET_G1 || trellis_address[i] == ADDR_TARGET_G2) begin
+        trellis_g_register[int'(trellis_address[i]) - int'(ADDR_TARGET_G1)] = value;
+      end
+      if (trellis_address[i] >= ADDR_PRED && trellis_address[i] < ADDR_DENSE_TAP) begin
+        trellis_p_register[int'(trellis_address[i]) - int'(ADDR_PRED)] = value;
+      end
+      if (trellis_address[i] < ADDR_WIN_TAP) begin
+        trellis_ffe[trellis_address[i]] = value >>> 4;
+      end else if (trellis_address[i] >= ADDR_DENSE_TAP) begin
+        trellis_dense[int'(trellis_address[i]) - int'(ADDR_DENSE_TAP)] = value >>> 4;
+      end else if (trellis_address[i] == ADDR_TARGET_G1) begin
+        trellis_g1 = value >>> 6;
+      end else if (trellis_address[i] == ADDR_TARGET_G2) begin
+        trellis_g2 = value >>> 6;
+      end else begin
+        branch = (int'(trellis_address[i]) - int'(ADDR_PRED)) / 2;
+        if (trellis_address[i][0]) begin
+          trellis_p2[branch] = value >>> 11;
+        end else begin
+          trellis_p1[branch] = value >>> 11;
+        end
+      end
+    end
+  endtask
+
+  task automatic trellis_phase(input trellis_kind_t kind);
+    logic [15:0] values [$];
+    int writes;
+
+    trellis_draw(kind, values);
+    writes = 0;
+    for (int i = 0; i < trellis_address.size(); i++) begin
+      if (values[i] !== trellis_written[i]) begin
+        register_write(trellis_address[i], values[i]);
+        trellis_written[i] = values[i];
+        writes = writes + 1;
+      end
+    end
+    trellis_load(values);
+    if (kind == TRELLIS_TARGET) begin
+      register_write(ADDR_TARGET_CFG, 16'h0060);
+      register_write(ADDR_PRED_CFG, 16'h0060);
+      wait_edges(TRELLIS_QUIET);
+      register_write(ADDR_ADAPT_CTRL, 16'h0018);
+      trellis_decimation = 6;
+      trellis_adapting = 1'b1;
+    end
+
+    trellis_open = 1'b0;
+    trellis_kind = kind;
+    trellis_run_left = 0;
+    trellis_previous = '{0, 0};
+    trellis_burst_start = symbol_edge + TRELLIS_LEAD;
+    trellis_traffic_end = trellis_burst_start + TRELLIS_BURST + TRELLIS_TRAFFIC;
+    trellis_first = trellis_burst_start + TRELLIS_SETTLE;
+    trellis_last = trellis_traffic_end + TRELLIS_TAIL;
+    $display("ties phase %s: %0d register writes, burst at edge %0d, compared from time %0d to %0d",
+             kind.name(), writes, trellis_burst_start, trellis_first, trellis_last);
+    wait_for_edge(trellis_last + DECISION_EDGE + TRELLIS_LEAD);
+    if (kind == TRELLIS_TARGET) begin
+      check_target_adaptation();
+    end
+  endtask
+
+  // adapted registers against the reference
+  task automatic check_target_adaptation();
+    logic [15:0] value;
+    int moved;
+    int at_rail;
+    wait_edges(TRELLIS_QUIET);
+    register_write(ADDR_ADAPT_CTRL, 16'h0000);
+    trellis_adapting = 1'b0;
+    moved = 0;
+    at_rail = 0;
+    for (int i = 0; i < trellis_address.size(); i++) begin
+      if (trellis_address[i] >= ADDR_TARGET_G1 && trellis_address[i] < ADDR_DENSE_TAP) begin
+        register_read(trellis_address[i], value);
+        if (trellis_address[i] < ADDR_PRED) begin
+          check_adapted(trellis_address[i], value, trellis_g_register[int'(trellis_address[i]) - int'(ADDR_TARGET_G1)]);
+        end else begin
+          check_adapted(trellis_address[i], value, trellis_p_register[int'(trellis_address[i]) - int'(ADDR_PRED)]);
+        end
+        if (value !== trellis_written[i]) begin
+          moved = moved + 1;
+        end
+        if (value == 16'h7FFF || value == 16'h8000) begin
+          at_rail = at_rail + 1;
+        end
+        trellis_written[i] = value;
+      end
+    end
+    $display("ties target phase: %0d updates, G1 %0d, G2 %0d, %0d of 56 registers moved, %0d at a rail",
+             trellis_updates, trellis_g_register[0], trellis_g_register[1], moved, at_rail);
+    if (moved == 0) begin
+      report_error("target phase moved no target or predictor register");
+    end
+  endtask
+
+  task automatic check_adapted(input logic [11:0] address, input logic [15:0] value, input int expected);
+    if (value !== 16'(expected)) begin
+      report_error($sformatf("adapted register 0x%03x reads %0d, the reference gives %0d", address, $signed(value), expected));
+    end
+  endtask
+
+  // tie-breaks against the reference
+  task automatic run_ties();
+    logic [15:0] value;
+    trellis_kind_t kinds [7];
+
+    trellis_reset();
+    input_mode = INPUT_TRELLIS;
+    compare_enable = 1'b0;
+    power_on_reset();
+    register_read(ADDR_DENSE_COUNT, value);
+    dense_count = int'(value);
+    trellis_list_coefficients();
+    register_write(ADDR_ADAPT_CTRL, 16'h0000);
+
+    kinds = '{TRELLIS_PLAIN, TRELLIS_PAIRS, TRELLIS_DUOBINARY, TRELLIS_DICODE, TRELLIS_TARGET, TRELLIS_MIXED, TRELLIS_MIXED};
+    for (int p = 0; p < 7; p++) begin
+      trellis_phase(kinds[p]);
+    end
+
+    $display("ties: add-compare-select ties 0/+1 %0d, 0/-1 %0d, +1/-1 %0d, all three %0d, %0d wrapped compares",
+             acs_ties[0], acs_ties[1], acs_ties[2], acs_ties[3], metric_wraps);
+    $display("ties: best-state ties won by state 0 %0d, by another state %0d", best_ties_zero, best_ties_other);
+    for (int i = 0; i < 4; i++) begin
+      if (acs_ties[i] < TRELLIS_MIN_TIES) begin
+        report_error($sformatf("only %0d add-compare-select ties of kind %0d, fewer than %0d", acs_ties[i], i, TRELLIS_MIN_TIES));
+      end
+    end
+    if (best_ties_zero < TRELLIS_MIN_TIES || best_ties_other < TRELLIS_MIN_TIES) begin
+      report_error($sformatf("only %0d and %0d best-state ties, fewer than %0d", best_ties_zero, best_ties_other, TRELLIS_MIN_TIES));
+    end
+    if (metric_wraps < TRELLIS_MIN_TIES) begin
+      report_error($sformatf("only %0d compares across the path-metric wrap", metric_wraps));
     end
   endtask
 
@@ -847,6 +1656,28 @@ module rxdsp_tb;
       default: return mix[15:0];
     endcase
   endfunction
+
+  // distinct per register and pass
+  function automatic logic [15:0] distinct_value(input logic [11:0] address, input int pass);
+    logic [3:0] top;
+    top = address[0] ? ~4'(pass) : 4'(pass);
+    return {top, address ^ 12'(pass * 12'h5A5)};
+  endfunction
+
+  // All writes come before the first read, so that a write that also lands on another address shows.
+  task automatic check_distinct_coefficients(input logic [11:0] addresses[$], input int pass, input bit reverse,
+                                             input string what);
+    int count;
+    int index;
+    count = addresses.size();
+    for (int i = 0; i < count; i++) begin
+      index = reverse ? count - 1 - i : i;
+      register_write(addresses[index], distinct_value(addresses[index], pass));
+    end
+    for (int i = 0; i < count; i++) begin
+      check_register(addresses[i], distinct_value(addresses[i], pass), what);
+    end
+  endtask
 
   task automatic check_reset_values(input logic [11:0] addresses[$]);
     for (int i = 0; i < addresses.size(); i++) begin
@@ -989,6 +1820,150 @@ module rxdsp_tb;
     end
   endtask
 
+  // One tap short of the margin blocks a slide; the run moves the blocking tap through every position.
+  // Auto-slide is off while a lone end tap could stand in the window.
+  task automatic check_slide_margin();
+    logic [15:0] start_offset [4];
+    logic [15:0] saved_offset [4];
+    logic [15:0] offset;
+    int end_tap;
+    int blocker;
+    int previous;
+
+    for (int w = 0; w < 4; w++) begin
+      register_read(ADDR_WIN_OFFSET + 12'(w), saved_offset[w]);
+    end
+    start_offset = '{16'd1100, 16'd1700, 16'd2300, 16'd2900};
+    register_write(ADDR_ADAPT_CTRL, 16'h001F);
+    register_write(ADDR_WIN_CFG, 16'h0070);
+    register_write(ADDR_SLIDE_MARGIN, 16'd16);
+    register_write(ADDR_SLIDE_HOLD, 16'd1);
+    for (int w = 0; w < 4; w++) begin
+      register_write(ADDR_WIN_OFFSET + 12'(w), start_offset[w]);
+      for (int j = 0; j < 16; j++) begin
+        register_write(ADDR_WIN_TAP + 12'(16 * w + j), 16'h0000);
+      end
+    end
+
+    for (int direction = 0; direction < 2; direction++) begin
+      end_tap = (direction == 0) ? 15 : 0;
+      previous = -1;
+      for (int step = 0; step < 15; step++) begin
+        // each window walks the blocker through the other fifteen taps in its own order
+        for (int w = 0; w < 4; w++) begin
+          blocker = (step + 4 * w) % 15 + (direction == 0 ? 0 : 1);
+          register_write(ADDR_WIN_TAP + 12'(16 * w + blocker), 16'((w < 2 ? 85 : -85) << 4));
+          if (previous >= 0) begin
+            register_write(ADDR_WIN_TAP + 12'(16 * w + (previous + 4 * w) % 15 + (direction == 0 ? 0 : 1)), 16'h0000);
+          end else begin
+            register_write(ADDR_WIN_TAP + 12'(16 * w + end_tap), 16'((w % 2 == 0 ? 100 : -100) << 4));
+          end
+        end
+        if (previous < 0) begin
+          register_write(ADDR_ADAPT_CTRL, 16'h0F1F);
+        end
+        previous = step;
+        wait_edges(300);
+        for (int w = 0; w < 4; w++) begin
+          register_read(ADDR_WIN_OFFSET + 12'(w), offset);
+          if (offset !== start_offset[w]) begin
+            report_error($sformatf("window %0d slid to %0d with tap %0d one short of the margin (end tap %0d)",
+                                   w, offset, (step + 4 * w) % 15 + (direction == 0 ? 0 : 1), end_tap));
+            register_write(ADDR_WIN_OFFSET + 12'(w), start_offset[w]);
+          end
+        end
+      end
+
+      // exactly at the margin the window slides
+      for (int w = 0; w < 4; w++) begin
+        blocker = (14 + 4 * w) % 15 + (direction == 0 ? 0 : 1);
+        register_write(ADDR_WIN_TAP + 12'(16 * w + blocker), 16'((w < 2 ? 84 : -84) << 4));
+      end
+      wait_edges(300);
+      register_write(ADDR_ADAPT_CTRL, 16'h001F);
+      for (int w = 0; w < 4; w++) begin
+        start_offset[w] = (direction == 0) ? start_offset[w] + 16'd1 : start_offset[w] - 16'd1;
+        check_register(ADDR_WIN_OFFSET + 12'(w), start_offset[w], "window slide exactly at the margin");
+        for (int j = 0; j < 16; j++) begin
+          register_write(ADDR_WIN_TAP + 12'(16 * w + j), 16'h0000);
+        end
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      register_write(ADDR_WIN_OFFSET + 12'(w), saved_offset[w]);
+    end
+  endtask
+
+  // With the FFE at a gain of 8, a sample of 511 t(k - d) asks for a tap of about 4088 at delay d + 3,
+  // which keeps pushing that tap into its rail. A wrapping update would throw it to the other rail.
+  task automatic check_push_to_rail();
+    logic [11:0] target;
+    logic [15:0] value;
+    logic [15:0] rail;
+    int step;
+    int sign;
+    int distance;
+    int stride;
+    int pushed;
+
+    register_write(ADDR_ADAPT_CTRL, 16'h0000);
+    for (int i = 0; i < 16; i++) begin
+      register_write(ADDR_FFE_TAP + 12'(i), (i == FFE_MAIN_TAP) ? 16'h7FFF : 16'h0000);
+    end
+    register_write(ADDR_TARGET_G1, 16'h0000);
+    register_write(ADDR_TARGET_G2, 16'h0000);
+    for (int w = 0; w < 4; w++) begin
+      register_write(ADDR_WIN_OFFSET + 12'(w), 16'(PUSH_OFFSET + 20 * w));
+    end
+    for (int i = 0; i < 64; i++) begin
+      register_write(ADDR_WIN_TAP + 12'(i), 16'h0000);
+    end
+    for (int j = 0; j < dense_count; j++) begin
+      register_write(ADDR_DENSE_TAP + 12'(j), 16'h0000);
+    end
+    stride = (dense_count + 127) / 128;
+
+    // every window tap and dense tap, each rail once
+    pushed = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      step = (pass == 0) ? 0 : PUSH_STEP;
+      register_write(ADDR_DENSE_CFG, 16'(step));
+      register_write(ADDR_WIN_CFG, 16'(step));
+      register_write(ADDR_ADAPT_CTRL, 16'h0006);
+      for (int i = 0; i < 64 + dense_count; i += (i < 64) ? 1 : stride) begin
+        if (i < 64) begin
+          target = ADDR_WIN_TAP + 12'(i);
+          echo_delay = PUSH_OFFSET + 20 * (i / 16) + i % 16 - FFE_MAIN_TAP;
+        end else begin
+          target = ADDR_DENSE_TAP + 12'(i - 64);
+          echo_delay = i - 64 - FFE_MAIN_TAP;
+        end
+        sign = ((i + pass) % 2 == 0) ? 1 : -1;
+        rail = (sign > 0) ? 16'h7FFF : 16'h8000;
+        distance = 3 * (1 << step) + (1 << step) / 2;
+        register_write(target, (sign > 0) ? 16'(32767 - distance) : 16'(-32768 + distance));
+        echo_sign = sign;
+        echo_draining = 1'b0;
+        input_mode = INPUT_ECHO;
+        wait_edges(PUSH_EDGES);
+
+        // the echo of the last symbols still arrives, or it would pull the tap back
+        echo_draining = 1'b1;
+        wait_edges(echo_delay + FFE_MAIN_TAP + UPDATE_EDGE + 20);
+        input_mode = INPUT_ZERO;
+        register_read(target, value);
+        if (value !== rail) begin
+          report_error($sformatf("tap 0x%03x pushed toward %0d in steps of %0d reads %0d",
+                                 target, $signed(rail), 1 << step, $signed(value)));
+        end
+        register_write(target, 16'h0000);
+        pushed = pushed + 1;
+      end
+    end
+    register_write(ADDR_ADAPT_CTRL, 16'h001F);
+    $display("%0d echo taps pushed into a rail", pushed);
+  endtask
+
   // coefficient sample of each unit
   task automatic sample_units(output logic [11:0] addresses[$], output logic [15:0] values[$]);
     logic [15:0] value;
@@ -1052,6 +2027,7 @@ module rxdsp_tb;
 
   task automatic run_registers();
     logic [11:0] addresses[$];
+    logic [11:0] all_addresses[$];
     logic [11:0] sample_addresses[$];
     logic [15:0] values_before[$];
     logic [15:0] values_after[$];
@@ -1082,6 +2058,20 @@ module rxdsp_tb;
     check_control_registers();
     check_read_only();
 
+    // distinct values, adaptation off, both orders
+    build_register_list(all_addresses, 1'b1);
+    register_write(ADDR_ADAPT_CTRL, 16'h0000);
+    check_distinct_coefficients(all_addresses, 1, 1'b0, "coefficient written in address order, adaptation off");
+    check_distinct_coefficients(all_addresses, 2, 1'b1, "coefficient written in reverse order, adaptation off");
+    for (int w = 0; w < 4; w++) begin
+      check_register(ADDR_WIN_OFFSET + 12'(w), reset_value(ADDR_WIN_OFFSET + 12'(w)), "offset after the coefficient writes");
+    end
+    check_register(ADDR_ADAPT_CTRL, 16'h0000, "ADAPT_CTRL after the coefficient writes");
+    for (logic [11:0] address = ADDR_FFE_CFG; address <= ADDR_SLIDE_HOLD; address++) begin
+      check_register(address, reset_value(address), "control register after the coefficient writes");
+    end
+    $display("%0d coefficients written and read back with distinct values in both orders", all_addresses.size());
+
     // every coefficient at decimation exponent 7 with adaptation on
     register_write(ADDR_FFE_CFG, 16'h0074);
     register_write(ADDR_DENSE_CFG, 16'h0074);
@@ -1095,6 +2085,7 @@ module rxdsp_tb;
     for (int i = 0; i < addresses.size(); i++) begin
       check_register(addresses[i], pattern(addresses[i], 1), "coefficient at decimation 7");
     end
+    check_distinct_coefficients(addresses, 3, 1'b1, "coefficient written in reverse order at decimation 7");
     write_and_check(ADDR_SLIDE_MARGIN, 16'h0000, "SLIDE_MARGIN of 0 at decimation 7");
     write_and_check(ADDR_SLIDE_HOLD, 16'h005A, "SLIDE_HOLD at decimation 7");
     write_and_check(ADDR_ADAPT_CTRL, 16'h0013, "ADAPT_CTRL at decimation 7");
@@ -1109,6 +2100,7 @@ module rxdsp_tb;
     check_unmapped();
     check_offsets();
     check_slide();
+    check_slide_margin();
 
     register_read(ADDR_STATUS, value);
     if (symbol_edge > STATUS_FILL_INDEX + 100 && value[0] !== 1'b1) begin
@@ -1158,6 +2150,9 @@ module rxdsp_tb;
     sample_units(sample_addresses, values_after);
     compare_units(sample_addresses, values_before, values_after, 5'b11110, "adaptation of all but the FFE");
     input_mode = INPUT_ZERO;
+
+    // saturation at both rails
+    check_push_to_rail();
   endtask
 
   // RESET RUN
@@ -1416,18 +2411,18 @@ module rxdsp_tb;
     noise_in_reset = 1'b1;
     power_on_reset();
     apply_config();
-    traffic = (case_length - TRAFFIC_START) / 3;
+    traffic = (case_length - traffic_start) / 3;
     if (traffic > 1600) begin
       traffic = 1600;
     end
 
     // register domain, mid-traffic
-    wait_for_edge(TRAFFIC_START + traffic / 4);
+    wait_for_edge(traffic_start + traffic / 4);
     register_reset_then_read();
     register_reset_sweep();
 
     // symbol domain, mid-traffic, then the case again from index 0
-    wait_for_edge(TRAFFIC_START + traffic);
+    wait_for_edge(traffic_start + traffic);
     symbol_reset_then_read();
     apply_config();
 
@@ -1443,12 +2438,16 @@ module rxdsp_tb;
 
     // the last restart runs into traffic
     apply_config();
-    wait_for_edge(TRAFFIC_START + traffic);
+    wait_for_edge(traffic_start + traffic);
   endtask
 
   // VERDICT
   task automatic finish_run();
     @(negedge clk_reg);
+    $display("register port: %0d acknowledges, %0d timed, %0d with a reset nearby", port_acks, port_timed, port_untimed);
+    if (port_timed + port_untimed != port_acks) begin
+      report_error($sformatf("%0d acknowledges, but %0d accesses followed from their request", port_acks, port_timed + port_untimed));
+    end
     $display("run %s: %0d edges compared with case %s, %0d mismatches, %0d register port errors",
              test_name, compared_edges, case_name, mismatch_count, port_errors);
     if (error_count + port_errors == 0) begin
@@ -1474,6 +2473,15 @@ module rxdsp_tb;
     dense_count = 16;
     case_length = 0;
     config_length = 0;
+    traffic_start = 0;
+    trellis_active = 1'b0;
+    echo_delay = 0;
+    echo_sign = 1;
+    planned_edge = -1;
+    echo_draining = 1'b0;
+    for (int i = 0; i < 1024; i++) begin
+      sent_symbols[i] = 2'b00;
+    end
 
     rst_sym_n = 1'b1;
     rst_reg_n = 1'b1;
@@ -1504,19 +2512,24 @@ module rxdsp_tb;
       random_state = 1;
     end
     random_state = random_state * 32'h9E37_79B9 + 32'h6D2B_79F5;
+    if (!$value$plusargs("k0=%d", k0_override)) begin
+      k0_override = -1;
+    end
     if (!$value$plusargs("case=%s", case_name)) begin
       case (test_name)
         "ted":       case_name = "workload";
         "resets":    case_name = "adapt_reset";
         "registers": case_name = "none";
+        "ties":      case_name = "none";
         default:     case_name = test_name;
       endcase
     end
 
     // watchdog limits
     case (test_name)
-      "registers": watchdog_edges = 200_000;
+      "registers": watchdog_edges = 600_000;
       "resets":    watchdog_edges = 80_000;
+      "ties":      watchdog_edges = 100_000;
       default:     watchdog_edges = 3 * 65_536;
     endcase
 
@@ -1532,6 +2545,10 @@ module rxdsp_tb;
       "code10":      run_code10();
       "decimated":   run_decimated();
       "ted":         run_ted();
+      "early":       run_early();
+      "saturate":    run_saturate();
+      "windows2":    run_windows2();
+      "ties":        run_ties();
       default:       report_error($sformatf("unknown run %s", test_name));
     endcase
 

@@ -454,13 +454,15 @@ module rxdsp_adapt
   end
 
   // CLOCK GATES
+  // Each gate is also open while reset is asserted, so that the registers behind it see a clock
+  // edge in reset, which two-state simulation needs when the reset input starts low.
 
   logic [GROUPS-1:0] group_clock;
 
   for (genvar g = 0; g < GROUPS; g++) begin : gen_gate
     rxdsp_clock_gate u_gate (
       .clk(clk),
-      .enable(gate_due[g] || group_write[g]),
+      .enable(gate_due[g] || group_write[g] || !rst_n),
       .test_enable(scan_en),
       .gclk(group_clock[g])
     );

@@ -122,3 +122,10 @@ reason = "read data are held while the completion is high, and the register side
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from clk_reg to clk_sym flops"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"

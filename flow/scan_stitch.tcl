@@ -224,7 +224,8 @@ proc drive_port {port_name net anchor} {
         if {$tie ne "NULL"} {
             $tie disconnect
         }
-        set buffer [add_cell sky130_fd_sc_hd__buf_2 ${port_name}_buffer $anchor]
+        # Brackets in an instance name read as a bus bit in DEF and SPEF, so they become underscores.
+        set buffer [add_cell sky130_fd_sc_hd__buf_2 [string map {\[ _ \] _} $port_name]_buffer $anchor]
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $port_net
     }

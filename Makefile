@@ -16,9 +16,10 @@ GRADE_FILES := $(GRADE_DIR)/rxdsp_grade.sdc $(GRADE_DIR)/clock_ndr.tcl \
 	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(GRADE_DIR)/lib/sky130_fd_sc_hd__$(corner).lib) \
 	$(foreach sram,$(SRAMS),$(GRADE_DIR)/lib/$(sram)_TT_1p8V_25C.lib $(GRADE_DIR)/lef/$(sram).lef)
 CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
-STAGE_COMMON := flow/settings.tcl flow/stage.tcl $(CONSTRAINTS) $(GRADE_FILES)
+STAGE_COMMON := flow/settings.tcl flow/stage.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) $(GRADE_FILES)
 
 .PHONY: ci all grade synth floorplan macros taps pdn pins scan_swap place scan_stitch detail_place \
+        cts cts_repair shift_repair global_route detail_route fill eco final views clock-report check-routed signoff \
         check-floorplan early picture versions clean-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -80,6 +81,61 @@ $(eval $(call stage,scan_swap,6_scan_swap,flow/scan_swap.tcl,$(BUILD_DIR)/5_pins
 $(eval $(call stage,place,7_place,flow/place.tcl,$(BUILD_DIR)/6_scan_swap.odb))
 $(eval $(call stage,scan_stitch,8_scan_stitch,flow/scan_stitch.tcl,$(BUILD_DIR)/7_place.odb))
 $(eval $(call stage,detail_place,9_placed,flow/detail_place.tcl,$(BUILD_DIR)/8_scan_stitch.odb))
+$(eval $(call stage,cts,10_cts,flow/cts.tcl,$(BUILD_DIR)/9_placed.odb))
+$(eval $(call stage,cts_repair,11_cts_repair,flow/cts_repair.tcl,$(BUILD_DIR)/10_cts.odb))
+$(eval $(call stage,shift_repair,12_shift_repair,flow/shift_repair.tcl,$(BUILD_DIR)/11_cts_repair.odb))
+$(eval $(call stage,global_route,13_global_route,flow/global_route.tcl,$(BUILD_DIR)/12_shift_repair.odb))
+$(eval $(call stage,detail_route,14_route,flow/detail_route.tcl,$(BUILD_DIR)/13_global_route.odb))
+$(eval $(call stage,fill,15_fill,flow/fill.tcl,$(BUILD_DIR)/14_route.odb))
+$(eval $(call stage,eco,16_eco,flow/eco.tcl,$(BUILD_DIR)/15_fill.odb))
+
+# FINAL OUTPUTS
+FINAL_DIR := $(BUILD_DIR)/final
+STREAM_LEFS := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+	$(foreach sram,$(SRAMS),$(GRADE_DIR)/lef/$(sram).lef)
+STREAM_GDS := $(PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(sram).gds)
+
+$(eval $(call content_stamp,final,flow/final.tcl $(STAGE_COMMON) $(BUILD_DIR)/16_eco.odb))
+$(FINAL_DIR)/rxdsp.def $(FINAL_DIR)/rxdsp.v &: $(STAMP_DIR)/final.sum
+	$(call timed,final,$(call lay_out,flow/final.tcl))
+
+$(FINAL_DIR)/rxdsp.gds: $(FINAL_DIR)/rxdsp.def flow/stream.py
+	$(call timed,stream,$(PYTHON_EXE) flow/stream.py $< $@ $(PLATFORM)/sky130hd.lyt $(STREAM_LEFS) -- $(STREAM_GDS))
+
+$(FINAL_DIR)/rxdsp.png: $(FINAL_DIR)/rxdsp.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+final: $(FINAL_DIR)/rxdsp.def $(FINAL_DIR)/rxdsp.v $(FINAL_DIR)/rxdsp.gds $(FINAL_DIR)/rxdsp.png
+
+# HAND-OFF VIEWS
+# One session a corner: with several corners loaded, a timing view takes the slow clock-to-output at
+# the fast corner too.
+VIEWS_DIR := $(BUILD_DIR)/views
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_SDC := $(addprefix $(VIEWS_DIR)/sdc/,$(notdir $(CONSTRAINTS)) rxdsp_grade.sdc)
+
+$(VIEWS_DIR)/rxdsp_%.lib $(VIEWS_DIR)/rxdsp_%.spef: $(BUILD_DIR)/16_eco.odb flow/views.tcl
+	$(call timed,views_$*,VIEW_CORNER=$* $(call lay_out,flow/views.tcl))
+$(VIEWS_DIR)/rxdsp.lef $(VIEWS_DIR)/rxdsp.v: $(VIEWS_DIR)/rxdsp_ss_100C_1v60.lib
+$(VIEWS_DIR)/sdc/%.sdc: flow/constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_DIR)/sdc/rxdsp_grade.sdc: $(GRADE_DIR)/rxdsp_grade.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/rxdsp_$(corner).lib $(VIEWS_DIR)/rxdsp_$(corner).spef) \
+	$(VIEWS_DIR)/rxdsp.lef $(VIEWS_DIR)/rxdsp.v $(VIEW_SDC)
+
+# CLOCK REPORTS
+# Insertion, skew, clock slew and the spread of SRAM and port registers about the mean arrival, at
+# each corner, after the tree and on the final layout.
+clock-report: $(BUILD_DIR)/11_cts_repair.odb $(BUILD_DIR)/16_eco.odb
+	@for stage in 11_cts_repair 16_eco; do for corner in $(CORNERS); do \
+		REPORT_STAGE=$$stage REPORT_CORNER=$$corner $(call lay_out,flow/clock_report.tcl) \
+			> $(LOG_DIR)/clock_report_$${stage}_$$corner.log 2>&1 || exit 1; \
+		head -3 $(BUILD_DIR)/reports/clock_$${stage}_$$corner.txt | tail -2; \
+	done; done
 
 $(BUILD_DIR)/placed.def: $(BUILD_DIR)/9_placed.odb
 
@@ -102,10 +158,33 @@ versions:
 clean-layout:
 	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(STAMP_DIR)
 
+# ROUTED CHECKS
+# Unconstrained endpoints, constraints that match nothing, negative slack, illegal macros, open supply
+# pins, unrouted nets and router markers, in both modes, less what signoff/pending lists.
+check-routed: $(BUILD_DIR)/16_eco.odb
+	@status=0; for mode in func shift; do for corner in $(CORNERS); do \
+		log=$(LOG_DIR)/check_routed_$${mode}_$$corner.log; \
+		CHECK_STAGE=16_eco CHECK_MODE=$$mode CHECK_CORNER=$$corner $(call lay_out,flow/ci_checks.tcl) \
+			> $$log 2>&1 || status=1; \
+		grep -E '^FAIL|^ci checks' $$log; \
+		tail -1 $$log | grep -q 'passed,' || { tail -5 $$log; status=1; }; \
+	done; done; \
+	cat $(LOG_DIR)/check_routed_*.log | \
+		awk '/^[0-9]+ passed, [0-9]+ failed$$/ { p += $$1; f += $$3 } END { print p " passed, " f " failed" }'; \
+	exit $$status
+
 # CONTINUOUS INTEGRATION
-# The function checks, then the flow as far as it goes, the floorplan and scan rules, and the
-# sign-off constraints check on the placed layout.
+# The function checks, then the floorplan and scan rules and the sign-off constraints check on the
+# placed layout, then the flow through detailed routing and the ECO, checked in both modes.
 ci:
 	signoff run signoff/rxdsp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 	$(MAKE) check-floorplan
 	signoff run signoff/rxdsp.toml --early $(BUILD_DIR)/placed.def --out build/signoff/ci-early -j 8
+	$(MAKE) check-routed
+
+# SIGN-OFF
+signoff: final views
+	@status=0; \
+	signoff run signoff/rxdsp.toml --out build/signoff/rxdsp -j 8 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -49,6 +49,30 @@ set layout_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky1
 set scan_chains 8
 set lockup_master sky130_fd_sc_hd__dlxtn_1
 
+# CORNERS
+set slow_corner ss_100C_1v60
+set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+
+# CLOCK TREE
+set clock_buffers {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16}
+set clock_leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16  ;# a fifth of clkinv_16's input load on the port net
+set clock_build_slew 0.36           ;# on the tree's own nets, below the limit of 0.40 for the trunk rule
+set clock_max_skew 0.40
+set clock_leaf_slew 0.20            ;# at the slow corner, for under 150 ps at the typical one
+set clock_split_slew 0.38           ;# a trunk span above this at global route is split
+set clock_trunk_layers met4-met5
+set clock_leaf_layers met1-met3
+
+# TIMING REPAIR
+set setup_margin 0.05
+set hold_margin 0.05
+
 # ROUTING
 set min_routing_layer met1
 set max_routing_layer met5
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.20 met4 0.15 met5 0.10}
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_margin 15                ;# the router asks for 15 on nets into blocks (GRT-0243)
+set signoff_runs {build/signoff/rxdsp build/signoff/backend}
+set fill_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -1,8 +1,34 @@
-proc read_stage_liberty {} {
-    global grade_dir sram_masters
-    read_liberty $grade_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-    foreach master $sram_masters {
-        read_liberty $grade_dir/lib/${master}_TT_1p8V_25C.lib
+# TOOL HOOKS
+# Steps that only some layout tools have are kept beside the tool's make include, which names the
+# file; without one a hook does nothing.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
+proc hook {name args} {
+    if {[llength [info commands ::hook::$name]]} {
+        return [::hook::$name {*}$args]
+    }
+    return ""
+}
+
+# With several corners in one session the grade derates are the slow corner's at every corner, which
+# only makes hold at the fast corner a little harder.
+proc read_stage_liberty {{corner_list {}}} {
+    global grade_dir sram_masters slow_corner
+    if {![llength $corner_list]} {
+        read_liberty $grade_dir/lib/sky130_fd_sc_hd__$slow_corner.lib
+        foreach master $sram_masters {
+            read_liberty $grade_dir/lib/${master}_TT_1p8V_25C.lib
+        }
+        return
+    }
+    define_corners {*}$corner_list
+    foreach corner $corner_list {
+        read_liberty -corner $corner $grade_dir/lib/sky130_fd_sc_hd__$corner.lib
+        foreach master $sram_masters {
+            read_liberty -corner $corner $grade_dir/lib/${master}_TT_1p8V_25C.lib
+        }
     }
 }
 
@@ -12,9 +38,9 @@ proc read_stage_constraints {{mode func}} {
     source $platform_dir/setRC.tcl
 }
 
-proc open_stage {name {mode func}} {
+proc open_stage {name {mode func} {corner_list {}}} {
     global build_dir
-    read_stage_liberty
+    read_stage_liberty $corner_list
     read_db $build_dir/$name.odb
     read_stage_constraints $mode
 }
@@ -23,4 +49,55 @@ proc save_stage {name} {
     global build_dir
     write_db $build_dir/$name.odb
     write_def $build_dir/$name.def
+}
+
+# The kit's extraction rules, maximum at the slow corner and minimum at the fast one, as sign-off
+# takes them.
+proc rc_rules {corner} {
+    set kind [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+    return $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$kind.calibre
+}
+
+# The timer sees an extraction only through its SPEF file.
+proc extract_corner {corner spef} {
+    define_process_corner -ext_model_index 0 [rc_rules $corner]
+    extract_parasitics -ext_model_file [rc_rules $corner]
+    write_spef $spef
+}
+
+# Clock nets by query, from the clock ports through the tree's buffers and inverters and the clock
+# gates: a net that reaches a register or SRAM clock pin is a leaf net, any other a trunk net.
+proc clock_nets {} {
+    set block [ord::get_db_block]
+    set trunk {}
+    set leaves {}
+    set queue {}
+    foreach port {clk_sym clk_reg} {
+        lappend queue [[$block findBTerm $port] getNet]
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sky130_fd_sc_hd__(clkbuf|clkinv|buf|inv|sdlclkp)_} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } else {
+                set leaf 1
+            }
+        }
+        if {$leaf} {
+            lappend leaves $net
+        } else {
+            lappend trunk $net
+        }
+    }
+    return [list $trunk $leaves]
 }

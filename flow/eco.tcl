@@ -1,0 +1,82 @@
+source flow/settings.tcl
+source flow/stage.tcl
+
+set ::clock_tree_built 1
+open_stage 15_fill func $corners
+set_dont_use $layout_dont_use
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
+
+# PARASITICS
+# Sign-off's own extraction of the last final layout is read where it is newer than this stage's
+# database; an ECO changes few nets, and a net that the file lacks keeps its estimate. Otherwise
+# each corner is extracted here with the kit's rules.
+set spef_dir $build_dir/eco/spef
+file mkdir $spef_dir
+foreach corner $corners {
+    set newest [file mtime $build_dir/15_fill.odb]
+    foreach run $signoff_runs {
+        set candidate $run/parasitics/$corner.spef
+        if {[file exists $candidate] && [file mtime $candidate] > $newest} {
+            set newest [file mtime $candidate]
+            set spef($corner) $candidate
+        }
+    }
+    if {[info exists spef($corner)]} {
+        puts "$corner: sign-off parasitics from $spef($corner)"
+    } else {
+        extract_corner $corner $spef_dir/$corner.spef
+        set spef($corner) $spef_dir/$corner.spef
+    }
+}
+foreach corner $corners {
+    read_spef -corner $corner $spef($corner)
+}
+
+proc eco_report {} {
+    report_worst_slack -max -digits 3
+    report_tns -digits 3
+    report_worst_slack -min -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+eco_report
+
+# REPAIR
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "before the ECO: setup %.3f ns, hold %.3f ns, %d slew and load violations" \
+    $setup_slack $hold_slack $limits]
+
+if {$setup_slack < $setup_margin || $hold_slack < 0 || $limits > 0} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    repair_antennas $diode_master -ratio_margin $antenna_margin
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -output_drc $build_dir/reports/eco_drc.rpt
+    filler_placement $fill_masters
+    global_connect
+
+    foreach corner $corners {
+        extract_corner $corner $spef_dir/$corner.spef
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $spef_dir/$corner.spef
+    }
+    eco_report
+} else {
+    foreach corner $corners {
+        if {$spef($corner) ne "$spef_dir/$corner.spef"} {
+            file copy -force $spef($corner) $spef_dir/$corner.spef
+        }
+    }
+}
+check_placement -verbose
+check_antennas
+
+save_stage 16_eco

@@ -1,0 +1,45 @@
+# Usage: with VIEW_CORNER in the environment, one session a corner
+source flow/settings.tcl
+source flow/stage.tcl
+
+set corner $::env(VIEW_CORNER)
+set ::env(SIGNOFF_CORNER) $corner
+set ::clock_tree_built 1
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+read_liberty $grade_dir/lib/sky130_fd_sc_hd__$corner.lib
+foreach master $sram_masters {
+    read_liberty $grade_dir/lib/${master}_TT_1p8V_25C.lib
+}
+read_db $build_dir/16_eco.odb
+
+# CONSTRAINTS
+# The timing view is written from a copy of the constraints without the ports' driving cell, which
+# would otherwise be counted into every arc from an input.
+set sdc_dir $views_dir/sdc_$corner
+file mkdir $sdc_dir
+foreach name {rxdsp_func.sdc rxdsp_common.sdc} {
+    set channel [open flow/constraints/$name]
+    set text [read $channel]
+    close $channel
+    regsub -all -line {^\s*set_driving_cell\s.*$} $text "" text
+    set channel [open $sdc_dir/$name w]
+    puts -nonewline $channel $text
+    close $channel
+}
+read_sdc $sdc_dir/rxdsp_func.sdc
+source $platform_dir/setRC.tcl
+
+# PARASITICS
+extract_corner $corner $views_dir/rxdsp_$corner.spef
+read_spef $views_dir/rxdsp_$corner.spef
+
+# TIMING VIEW
+write_timing_model -library_name rxdsp_$corner -cell_name rxdsp $views_dir/rxdsp_$corner.lib
+
+# CORNER-FREE VIEWS
+if {$corner eq $slow_corner} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/rxdsp.lef
+    write_verilog -remove_cells [concat $fill_masters $tap_master $endcap_master] $views_dir/rxdsp.v
+}

@@ -1,0 +1,116 @@
+Runs
+====
+
+One line for each flow run that decided something; the notes beside it give
+cause, fix and figures. Setup is the worst slack at ss_100C_1v60 with the
+grade derates, hold the worst over all three corners, both on the flow's own
+extraction with the kit's rules after the ECO stage. Overflow is global
+route's, DRC the router's count at the end of detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS ns
+     - TNS ns
+     - hold ns
+     - overflow
+     - DRC
+     - area
+   * - `00a <00a_trial_synthesis.rst>`_
+     - synthesis
+     - +0.004 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 2.63 mm2 with SRAMs
+   * - `01 <01_first_route.rst>`_
+     - GDS
+     - +0.025
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 2.93 mm2, 62%
+   * - `02 <02_trunk_spans.rst>`_
+     - GDS
+     - -0.131
+     - -0.17
+     - +0.105
+     - 0
+     - 0
+     - 2.91 mm2, 62%
+   * - `03 <03_largest_trunk_cells.rst>`_
+     - GDS
+     - -0.140
+     - -0.23
+     - +0.066
+     - 0
+     - 0
+     - 2.95 mm2, 63%
+   * - `04 <04_tree_slew_headroom.rst>`_
+     - GDS
+     - -0.477
+     - -0.48
+     - +0.071
+     - 0
+     - 0
+     - 2.94 mm2, 63%
+   * - `05 <05_tree_slew_eased.rst>`_
+     - GDS
+     - +0.050
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 2.97 mm2, 63%
+   * - `06 <06_trunk_split.rst>`_
+     - GDS
+     - +0.054
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 2.95 mm2, 63%
+   * - `07 <07_trunk_layers.rst>`_
+     - GDS
+     - -0.609
+     - -2.26
+     - +0.105
+     - 0
+     - 0
+     - 2.95 mm2, 63%
+   * - `08 <08_tree_slew_tight.rst>`_
+     - GDS
+     - -0.975
+     - -0.98
+     - +0.106
+     - 0
+     - 0
+     - 2.96 mm2, 63%
+   * - `09 <09_split_fanout.rst>`_
+     - GDS
+     - -1.084
+     - -1.08
+     - +0.078
+     - 0
+     - 0
+     - 2.95 mm2, 63%
+   * - `10 <10_split_single_load.rst>`_
+     - GDS
+     - -0.447
+     - -13.1
+     - +0.078
+     - 0
+     - 0
+     - 2.92 mm2, 62%
+   * - `11 <11_test_mode_net.rst>`_
+     - GDS
+     - -0.366
+     - -0.50
+     - +0.078
+     - 0
+     - 0
+     - 2.95 mm2, 63%

@@ -181,6 +181,7 @@ ci:
 	$(MAKE) check-floorplan
 	signoff run signoff/rxdsp.toml --early $(BUILD_DIR)/placed.def --out build/signoff/ci-early -j 8
 	$(MAKE) check-routed
+	$(MAKE) equivalence LAYOUT=$(BUILD_DIR)/16_eco.odb
 
 # SIGN-OFF
 signoff: final views

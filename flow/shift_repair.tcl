@@ -13,8 +13,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_t
 # both modes, so no repair looks at its nets, while sign-off checks their slew all the same (1.7 ns
 # over 2.6 mm from one buf_8); it is freed for this repair alone.
 unset_case_analysis [get_ports test_mode]
+# The routed wires come out slower than the placement estimate, so the repair keeps a margin on slew.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10
 detailed_placement
 check_placement -verbose
 

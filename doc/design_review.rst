@@ -185,3 +185,36 @@ until the test or run named in it passes.
        with taps, offset and data unshifted.
      - specification and interface notes; bench run ``registers``
      - open
+
+Changes after the review
+------------------------
+
+The changes below depart from the reviewed plan. They were not put to an
+independent review; each is listed with the run that measured it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - reason
+     - measured in
+   * - ``DENSE_TAPS`` set to 64 instead of 256
+     - the detector came out at 46k cells against 32k planned, and 64 is
+       the value of the range nearest the 90,000-instance plan
+     - run 00a
+   * - delay line turned MX, read port 1 facing the core
+     - in R0 its read data ran around the macro and broke the 27.6 fF pin
+       limit, which repair could not mend; the write port then faces the
+       north edge, where antenna repair has no rows
+     - runs 01 to 11, sign-off antenna check
+   * - clock tree built by the tool (skew and slew bounded, trunk rule on
+       every net above the leaves) instead of the pre-placed trunk and
+       H-tree
+     - the tool's tree met the insertion, skew and slew targets; holding
+       its trunk to met4 and met5 by net cost 0.5 to 1.2 ns of insertion
+       and about 1 ns of skew, so part of the trunk runs on met3
+     - runs 01 to 11, own clock-tree and trunk checks
+   * - clock gates two buffer levels above their registers, not one
+     - as the tool built the tree
+     - run 11

@@ -10,6 +10,10 @@ hardened as one flat level, ``rxdsp``, on sky130hd with nine kit SRAMs, at
 104 MHz (9.615 ns) at ss_100C_1v60 under the long-life grade (15 years at
 100 C junction).
 
+The RTL is frozen at ``DENSE_TAPS`` = 64, which synthesizes to 101,728
+cells (9,422 registers). A change to the RTL after the freeze needs a reason
+from a report, a review or a failing test, written in its commit.
+
 This document is the plan of record. Ports and registers are specified in the
 interface notes (doc/interface.rst). The reference model in model/ follows
 this text bit for bit, and the testbench checks the RTL against it.

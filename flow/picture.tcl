@@ -7,4 +7,5 @@ foreach master $sram_masters {
 }
 read_def $::env(PICTURE_DEF)
 file mkdir [file dirname $::env(PICTURE)]
-save_image -resolution 2 $::env(PICTURE)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2}]
+save_image -resolution $resolution $::env(PICTURE)

@@ -31,16 +31,11 @@ set_output_delay {*}$sym_outside -max 3.8 [get_ports ted_*]
 set_output_delay {*}$sym_outside -min 0.0 [get_ports ted_*]
 
 # SCAN CHAINS
-# A chain that starts on clk_reg flops takes its scan input against clk_reg, so every scan input is
-# timed against both clocks. The tester drives each input against the clock of its chain's first
-# flop, and a chain changes clock only through a lockup latch, so the copy of the delay on the other
-# clock stands for no path and is cut.
-set_input_delay {*}$sym_outside -max 4.0 [get_ports scan_in*]
-set_input_delay {*}$sym_outside -min 0.0 [get_ports scan_in*]
-set_input_delay {*}$reg_outside -max 4.0 -add_delay [get_ports scan_in*]
-set_input_delay {*}$reg_outside -min 0.0 -add_delay [get_ports scan_in*]
-set_false_path -from [get_clocks clk_sym] -through [get_ports scan_in*] -to [get_clocks clk_reg]
-set_false_path -from [get_clocks clk_reg] -through [get_ports scan_in*] -to [get_clocks clk_sym]
+# The scan inputs are timed against clk_reg, because one chain starts on the register port's flops.
+# Into clk_sym flops they are crossings under the bound below, which ignores clock latency, so the
+# input delay must not count from the later mean arrival of clk_sym.
+set_input_delay {*}$reg_outside -max 4.0 [get_ports scan_in*]
+set_input_delay {*}$reg_outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$sym_outside -max 4.0 [get_ports scan_out*]
 set_output_delay {*}$sym_outside -min 0.0 [get_ports scan_out*]
 

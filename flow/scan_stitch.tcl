@@ -261,10 +261,13 @@ foreach pair $port_order {
     incr rank
 
     set scan_in [[$block findBTerm scan_in\[$chain\]] getNet]
+    # Every port needs a buffer of its own, and timing repair would take this one out where the
+    # chain's first flop has room, so it is kept.
     set buffer [add_cell sky130_fd_sc_hd__buf_2 scan_in_buffer_$chain [lindex $order 0]]
     [$buffer findITerm A] connect $scan_in
     set previous [new_net scan_chain_${chain}_in]
     [$buffer findITerm X] connect $previous
+    $buffer setDoNotTouch 1
     set previous_domain clk_reg
     set position 0
     foreach inst $order {

@@ -29,7 +29,7 @@ until the test or run named in it passes.
        compare, select.
      - placed timing of the loop at ss_100C_1v60; bench run
        ``workload``, bit-exact against the model
-     - open
+     - pass (run C: sign-off slack 45 of 45; bench bit-exact)
    * - DR-2
      - ``reg_addr`` arrives 18 ns after ``clk_reg`` and was captured by a
        ``clk_sym`` flop under a 9.615 ns crossing bound (about -8.4 ns).
@@ -41,7 +41,7 @@ until the test or run named in it passes.
        domains meet only flop to flop under the one-period bound.
      - sign-off timing on the ``reg_`` ports and crossing bounds; bench run
        ``registers``
-     - open
+     - pass (run C: slack, constrained; bench registers)
    * - DR-3
      - With adaptation off or decimated by 128 a group's clock gate is
        closed, and a register write or a window slide to the group is lost.
@@ -50,7 +50,7 @@ until the test or run named in it passes.
        slide or offset write of its window.
      - bench run ``registers`` (writes and read-back with adaptation off and
        at decimation exponent 7, a slide while decimated)
-     - open
+     - pass (bench registers)
    * - DR-4
      - A write is accepted during a register-domain reset, and a request
        held through a symbol-domain reset returns a stale acknowledge or is
@@ -60,7 +60,7 @@ until the test or run named in it passes.
        side's completion and read data clear on its reset, and the register
        side forwards only while the symbol domain is out of reset.
      - bench run ``resets``
-     - open
+     - pass (bench resets)
    * - DR-5
      - With ``scan_en`` held by case analysis in both modes its paths are
        never timed, and sign-off refuses an inserted enable with one value in
@@ -70,7 +70,7 @@ until the test or run named in it passes.
        ``clk_sym`` input with its own budget and a buffered tree.
      - sign-off timing in the shift mode; scan shift simulation of the
        netlist
-     - open
+     - pass (run C: shift-mode slack; own scan-shift check)
    * - DR-6
      - A register near (2700, 1400) um is about 4.2 mm of tree from the
        southwest pin. Buffers every 400 um cost about 1 ns a millimetre under
@@ -81,7 +81,7 @@ until the test or run named in it passes.
        sized for 150 ps at typical, about 3.4 ns in all.
      - own insertion and skew script at every corner after the clock tree
        and after routing; trunk grade check
-     - open
+     - partly: insertion and skew pass at every corner on run C's layout; the planned trunk is not built and the trunk rule fails
    * - DR-7
      - After a symbol-domain reset the history and delay SRAMs hold old
        words that feed the LMS, an offset near 4096 reads words already
@@ -91,7 +91,7 @@ until the test or run named in it passes.
        use them. Offsets are clamped to 16 to 3980, auto-slide stops at both
        ends, and the transmit code 10 is taken as 0.
      - bench runs ``adapt_reset``, ``windows``, ``code10``
-     - open
+     - pass (bench adapt_reset, early, windows, windows2, code10)
    * - DR-8
      - The two-cycle best-state search makes every pointer read slip a
        cycle, so a bank's single port sees a read and a write in cycle
@@ -101,7 +101,7 @@ until the test or run named in it passes.
        80 cycles including the FFE's three precursors.
      - assertion in the traceback, active in every bench run; figure
        ``latency_cycles``
-     - open
+     - pass (assertion in every bench run; latency 80 in every run)
    * - DR-9
      - At the target response the plain Mueller-Muller estimate averages
        about (2/3) ``g1`` for PAM3, so the AFE loop drifts while the FFE
@@ -110,7 +110,7 @@ until the test or run named in it passes.
      - The estimate is formed against the target, and the first FFE
        precursor tap is never adapted.
      - model and bench run ``ted`` (mean near zero at lock)
-     - open
+     - pass (bench ted: mean 0.38, sigma 20.7)
    * - DR-10
      - Fed only at the ring's north and south sides, the east third draws
        about 18 mA through 900 um of ring, about 32 mV of the 36 mV limit.
@@ -118,7 +118,7 @@ until the test or run named in it passes.
      - met5 supply pins on all four sides, met4 straps through the SRAM gaps
        and the southwest opening, widths derived with the ring's drop.
      - sign-off static IR drop on both rails
-     - open
+     - pass (run C: 0.68% static drop on each rail)
    * - DR-11
      - An instance derate replaces the design's, so the SRAMs were timed at
        1.10 rather than 1.10 x 1.08 at the slow corner.
@@ -127,7 +127,7 @@ until the test or run named in it passes.
        corner, 1.10 late and 0.90 early elsewhere.
      - sign-off constraints check (``sdc``); survivor read path at the slow
        corner
-     - open
+     - pass (run C: sdc check)
    * - SR-1
      - ``-p2 e(n-2)`` contains ``+p2 g2 a(n-4)``, so the expanded metric is
        ``(X + c a(n-4))^2``. With ``p2 = g2 = 0.5`` and no noise the plan's
@@ -138,7 +138,7 @@ until the test or run named in it passes.
        metric from the unexpanded ``e(k)`` terms.
      - bench run ``workload`` with nonzero ``p2`` and ``g2``, bit-exact
        against the model
-     - open
+     - pass (bench workload and ties, bit-exact)
    * - SR-2
      - A register-domain reset just after the symbol side's first
        synchronizer stage caught a write clears the held address and data,
@@ -148,7 +148,7 @@ until the test or run named in it passes.
        reset, loaded only when a transfer starts.
      - bench run ``resets`` (register-domain reset during a write in
        flight)
-     - open
+     - pass (bench resets)
    * - SR-3
      - A completion already in the ``clk_reg`` synchronizer when the symbol
        domain is reset is acknowledged with the cleared read data.
@@ -157,7 +157,7 @@ until the test or run named in it passes.
        and acknowledges only if the synchronized ``alive`` flag stayed high,
        otherwise it repeats the access after the reset.
      - bench run ``resets``
-     - open
+     - pass (bench resets)
    * - SR-4
      - An acknowledged write with ``reg_req`` still high is made again after
        a symbol-domain reset, and ``reg_ack`` falls and rises within one
@@ -166,7 +166,7 @@ until the test or run named in it passes.
      - Once ``reg_ack`` rises it is held until ``reg_req`` falls, and that
        request is never forwarded again.
      - bench run ``resets``
-     - open
+     - pass (bench resets)
    * - SR-5
      - After a reset every window tap is 0, a maximum search resolves the
        tie to an end tap, and auto-slide walks the window away from its
@@ -176,7 +176,7 @@ until the test or run named in it passes.
        least 1 and a number of updates since the last slide, offset write
        or reset.
      - bench run ``windows``
-     - open
+     - pass (bench windows, windows2)
    * - SR-6
      - A register write to a window's offset or taps in the edge of a slide
        has no defined outcome.
@@ -184,7 +184,7 @@ until the test or run named in it passes.
      - The write takes priority, and the slide is not made at that edge,
        with taps, offset and data unshifted.
      - specification and interface notes; bench run ``registers``
-     - open
+     - open: the rule is in the specification and the RTL, but no committed test places a register write on the edge of a slide
 
 Changes after the review
 ------------------------

@@ -10,7 +10,7 @@ hardened as one flat level, ``rxdsp``, on sky130hd with nine kit SRAMs, at
 104 MHz (9.615 ns) at ss_100C_1v60 under the long-life grade (15 years at
 100 C junction).
 
-The RTL is frozen at ``DENSE_TAPS`` = 64, which synthesizes to 101,728
+The RTL is frozen at ``DENSE_TAPS`` = 64, which synthesizes to 102,026
 cells (9,422 registers). A change to the RTL after the freeze needs a reason
 from a report, a review or a failing test, written in its commit.
 

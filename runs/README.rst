@@ -114,3 +114,19 @@ route's, DRC the router's count at the end of detailed route.
      - 0
      - 0
      - 2.95 mm2, 63%
+   * - `12 <12_first_signoff.rst>`_ (run C, 8a2442b)
+     - sign-off
+     - +0.059
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 2.97 mm2, 63%
+   * - `12 <12_first_signoff.rst>`_ (run D, 1f611a7)
+     - GDS, partial sign-off
+     - +0.065
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 2.93 mm2, 62%

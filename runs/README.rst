@@ -26,6 +26,14 @@ route's, DRC the router's count at the end of detailed route.
      - 
      - 
      - 2.63 mm2 with SRAMs
+   * - `00b <00b_first_placement.rst>`_
+     - placement
+     - +0.165
+     - 0
+     - 
+     - 
+     - 
+     - 2.63 mm2 with SRAMs, 56% starting
    * - `01 <01_first_route.rst>`_
      - GDS
      - +0.025

@@ -33,6 +33,12 @@ module rxdsp_tb;
   localparam int PUSH_OFFSET = 40;
   localparam int PUSH_STEP = 5;
 
+  // SLIDE AND WRITE IN ONE EDGE
+  localparam int SLIDE_PERIOD = 128;        // window updates at decimation exponent 7
+  localparam int FORWARD_TO_ACCESS = 4;     // clk_sym edges from the forwarded request to the access
+  localparam real AIM_GUARD = 0.02;         // fraction of a clk_sym period kept clear of a clk_reg edge
+  localparam int AIM_CANDIDATES = 64;
+
   // TIES RUN
   localparam int TRELLIS_RING = 64;
   localparam int TRELLIS_DENSE = 64;
@@ -139,6 +145,8 @@ module rxdsp_tb;
   input_mode_t input_mode;
   int          error_count;
   int          symbol_edge;            // latest clk_sym edge counted from edge 0
+  real         symbol_rise_ns;         // time of that edge
+  real         symbol_step_ns;         // measured clk_sym period
   longint      total_edges;
   longint      watchdog_edges;
   int          compared_edges;
@@ -259,6 +267,10 @@ module rxdsp_tb;
     end else begin
       symbol_edge = symbol_edge + 1;
     end
+    if (total_edges > 0) begin
+      symbol_step_ns = $realtime - symbol_rise_ns;
+    end
+    symbol_rise_ns = $realtime;
     total_edges = total_edges + 1;
     if (total_edges > watchdog_edges) begin
       $display("ERROR watchdog: %0d clk_sym edges without an end of run", total_edges);
@@ -1894,6 +1906,230 @@ module rxdsp_tb;
     end
   endtask
 
+  // PLACED ACCESSES
+  // The acknowledge timing does not tell on which clk_sym edge an access is made, and the bench
+  // stays at the ports, so it follows the crossing sequence of the specification. The forwarded
+  // request rises at the second clk_reg edge after the request is driven, and the access is made at
+  // the fourth clk_sym edge after that. An access placed one edge off makes the checks below fail.
+  function automatic real forward_position(input real fall_ns);
+    return (fall_ns + 1.5 * REG_PERIOD_NS - symbol_rise_ns) / symbol_step_ns;
+  endfunction
+
+  // -1 where the forwarded request rises too close to a clk_sym edge
+  function automatic int access_edge(input real fall_ns);
+    real position;
+    int  count;
+    position = forward_position(fall_ns);
+    count = int'($floor(position));
+    if (position - count < AIM_GUARD || position - count > 1.0 - AIM_GUARD) begin
+      return -1;
+    end
+    return symbol_edge + count + FORWARD_TO_ACCESS;
+  endfunction
+
+  // Called at a falling edge of clk_reg, gives the number of falling edges to wait so that a request
+  // driven after the last of them is made at the target edge, or -1.
+  function automatic int cycles_to_edge(input int target);
+    int landing;
+    int cycle;
+    landing = -1;
+    cycle = 0;
+    while (landing <= target) begin
+      cycle = cycle + 1;
+      landing = access_edge($realtime + cycle * REG_PERIOD_NS);
+      if (landing == target) begin
+        return cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic placed_access(input bit write, input logic [11:0] address, input logic [15:0] data,
+                               input int target, output logic [15:0] read_data);
+    int cycles;
+    bit acknowledged;
+    @(negedge clk_reg);
+    cycles = cycles_to_edge(target);
+    read_data = 16'h0000;
+    if (cycles < 0) begin
+      report_error($sformatf("no clk_reg edge left to place the access to 0x%03x on edge %0d", address, target));
+      return;
+    end
+    repeat (cycles - 1) @(negedge clk_reg);
+    request_begin(write, address, data);
+    request_wait_ack(ACCESS_TIMEOUT, acknowledged, read_data);
+    request_end();
+  endtask
+
+  function automatic int due_edge_from(input int earliest);
+    return UPDATE_EDGE + SLIDE_PERIOD * ((earliest - UPDATE_EDGE + SLIDE_PERIOD - 1) / SLIDE_PERIOD);
+  endfunction
+
+  function automatic logic [15:0] slid_tap(input logic [15:0] taps [16], input int j, input bit newer);
+    if (newer) begin
+      return (j == 0) ? 16'h0000 : taps[j - 1];
+    end
+    return (j == 15) ? 16'h0000 : taps[j + 1];
+  endfunction
+
+  // one error for the offset and one for the taps
+  task automatic check_window(input int w, input logic [15:0] offset, input logic [15:0] taps [16], input string what);
+    logic [15:0] value;
+    logic [15:0] first_value;
+    int differing;
+    int first_tap;
+    check_register(ADDR_WIN_OFFSET + 12'(w), offset, $sformatf("%s, window %0d offset", what, w));
+    differing = 0;
+    first_tap = 0;
+    first_value = 16'h0000;
+    for (int j = 0; j < 16; j++) begin
+      register_read(ADDR_WIN_TAP + 12'(16 * w + j), value);
+      if (value !== taps[j]) begin
+        if (differing == 0) begin
+          first_tap = j;
+          first_value = value;
+        end
+        differing = differing + 1;
+      end
+    end
+    if (differing > 0) begin
+      report_error($sformatf("%s: window %0d tap %0d reads 0x%04x, expected 0x%04x (%0d of 16 taps differ)",
+                             what, w, first_tap, first_value, taps[first_tap], differing));
+    end
+  endtask
+
+  // The access must be made before 'deadline', by the same reckoning as a placed one.
+  task automatic access_before(input bit write, input logic [11:0] address, input logic [15:0] data,
+                               input int deadline, input string what, output logic [15:0] read_data);
+    int landing;
+    @(negedge clk_reg);
+    landing = symbol_edge + int'($floor(forward_position($realtime + REG_PERIOD_NS) + AIM_GUARD)) + FORWARD_TO_ACCESS;
+    if (landing >= deadline) begin
+      report_error($sformatf("%s: access to 0x%03x made on edge %0d, not before edge %0d", what, address, landing, deadline));
+    end
+    if (write) begin
+      register_write(address, data);
+      read_data = 16'h0000;
+    end else begin
+      register_read(address, read_data);
+    end
+  endtask
+
+  // A write to the offset or to a tap of window 'target' is made on the edge at which it would slide.
+  // Window 'control' is set up alike and takes no write, so it must slide on that edge.
+  task automatic check_slide_write(input bit offset_write, input int target, input int control, input bit newer,
+                                   input logic [15:0] target_offset, input logic [15:0] control_offset);
+    logic [15:0] taps [2][16];
+    logic [15:0] expected [16];
+    logic [11:0] address;
+    logic [15:0] data;
+    logic [15:0] offset_after;
+    logic [15:0] value;
+    logic [15:0] slide_on;
+    int window [2];
+    int end_tap;
+    int slide_edge;
+    int read_edge;
+    int candidate;
+    string what;
+
+    window = '{target, control};
+    end_tap = newer ? 0 : 15;
+    slide_on = 16'h001F | 16'(1 << (8 + target)) | 16'(1 << (8 + control));
+    register_write(ADDR_ADAPT_CTRL, 16'h001F);
+    register_write(ADDR_WIN_CFG, 16'h0070);
+    register_write(ADDR_SLIDE_MARGIN, 16'd16);
+    register_write(ADDR_SLIDE_HOLD, 16'd1);
+    for (int i = 0; i < 2; i++) begin
+      register_write(ADDR_WIN_OFFSET + 12'(window[i]), (i == 0) ? target_offset : control_offset);
+      for (int j = 0; j < 16; j++) begin
+        taps[i][j] = (j == end_tap) ? (newer ? 16'h2000 : 16'hE000) : 16'(j * 256 + window[i] * 16);
+        register_write(ADDR_WIN_TAP + 12'(16 * window[i] + j), taps[i][j]);
+      end
+    end
+
+    if (offset_write) begin
+      address = ADDR_WIN_OFFSET + 12'(target);
+      data = 16'd1700;
+      offset_after = clamp_offset(data);
+      what = "offset write on the edge of a slide";
+    end else begin
+      address = ADDR_WIN_TAP + 12'(16 * target + 7);
+      data = 16'hF9C0;
+      offset_after = target_offset;
+      what = "tap write on the edge of a slide";
+    end
+
+    // due edge at least one reload and one update away
+    @(negedge clk_reg);
+    slide_edge = due_edge_from(symbol_edge + 3 * SLIDE_PERIOD);
+    candidate = 0;
+    while (cycles_to_edge(slide_edge) < 0) begin
+      slide_edge = slide_edge + SLIDE_PERIOD;
+      candidate = candidate + 1;
+      if (candidate == AIM_CANDIDATES) begin
+        report_error($sformatf("%s: none of %0d due edges can take a placed access", what, AIM_CANDIDATES));
+        return;
+      end
+    end
+
+    // auto-slide on between two due edges, then the write on the second
+    wait_for_edge(slide_edge - SLIDE_PERIOD);
+    register_write(ADDR_ADAPT_CTRL, slide_on);
+    placed_access(1'b1, address, data, slide_edge, value);
+    $display("%s: window %0d written on edge %0d, window %0d slides there", what, target, slide_edge, control);
+
+    if (offset_write) begin
+      access_before(1'b0, ADDR_STATUS, 16'h0000, slide_edge + RELOAD_HOLD_EDGES, what, value);
+      if (value[4 + target] !== 1'b1 || value[4 + control] !== 1'b1) begin
+        report_error($sformatf("%s: STATUS 0x%04x, windows %0d and %0d should reload", what, value, target, control));
+      end
+
+      // After a write on the due edge the hold also covers the next due edge, the one after counts
+      // the update and the third may slide. A write one edge early would have the window slid by now.
+      read_edge = slide_edge + RELOAD_HOLD_EDGES + SLIDE_PERIOD + 1;
+      @(negedge clk_reg);
+      while (cycles_to_edge(read_edge) < 0) begin
+        read_edge = read_edge + 1;
+      end
+      placed_access(1'b0, ADDR_WIN_OFFSET + 12'(target), 16'h0000, read_edge, value);
+      if (value !== offset_after) begin
+        report_error($sformatf("%s: window %0d offset %0d before edge %0d, expected %0d", what, target, value, read_edge,
+                               offset_after));
+      end
+      access_before(1'b1, ADDR_ADAPT_CTRL, 16'h001F, slide_edge + RELOAD_HOLD_EDGES + 2 * SLIDE_PERIOD, what, value);
+    end else begin
+      access_before(1'b1, ADDR_ADAPT_CTRL, 16'h001F, slide_edge + SLIDE_PERIOD, what, value);
+    end
+
+    // target written and unshifted, control slid
+    for (int j = 0; j < 16; j++) begin
+      expected[j] = (!offset_write && j == 7) ? data : taps[0][j];
+    end
+    check_window(target, offset_after, expected, what);
+    taps[0] = expected;
+    for (int j = 0; j < 16; j++) begin
+      expected[j] = slid_tap(taps[1], j, newer);
+    end
+    check_window(control, newer ? control_offset - 16'd1 : control_offset + 16'd1, expected,
+                 {what, " of another window"});
+
+    // a later slide from the written state
+    register_write(ADDR_ADAPT_CTRL, 16'h001F | 16'(1 << (8 + target)));
+    wait_edges(2 * SLIDE_PERIOD);
+    register_write(ADDR_ADAPT_CTRL, 16'h001F);
+    for (int j = 0; j < 16; j++) begin
+      expected[j] = slid_tap(taps[0], j, newer);
+    end
+    check_window(target, newer ? offset_after - 16'd1 : offset_after + 16'd1, expected, {what, ", later slide"});
+
+    for (int i = 0; i < 2; i++) begin
+      for (int j = 0; j < 16; j++) begin
+        register_write(ADDR_WIN_TAP + 12'(16 * window[i] + j), 16'h0000);
+      end
+    end
+  endtask
+
   // With the FFE at a gain of 8, a sample of 511 t(k - d) asks for a tap of about 4088 at delay d + 3,
   // which keeps pushing that tap into its rail. A wrapping update would throw it to the other rail.
   task automatic check_push_to_rail();
@@ -2032,6 +2268,7 @@ module rxdsp_tb;
     logic [15:0] values_before[$];
     logic [15:0] values_after[$];
     logic [15:0] value;
+    logic [15:0] saved_offset [4];
 
     input_mode = INPUT_ZERO;
     compare_enable = 1'b0;
@@ -2096,11 +2333,19 @@ module rxdsp_tb;
                      "unit configuration at decimation 7");
     end
 
-    // unmapped addresses, offsets, margin, slide
+    // unmapped addresses, offsets, margin, slide, writes on the edge of a slide
     check_unmapped();
     check_offsets();
     check_slide();
     check_slide_margin();
+    for (int w = 0; w < 4; w++) begin
+      register_read(ADDR_WIN_OFFSET + 12'(w), saved_offset[w]);
+    end
+    check_slide_write(1'b1, 0, 1, 1'b1, 16'd1200, 16'd2200);
+    check_slide_write(1'b0, 3, 2, 1'b0, 16'd3000, 16'd2600);
+    for (int w = 0; w < 4; w++) begin
+      register_write(ADDR_WIN_OFFSET + 12'(w), saved_offset[w]);
+    end
 
     register_read(ADDR_STATUS, value);
     if (symbol_edge > STATUS_FILL_INDEX + 100 && value[0] !== 1'b1) begin
@@ -2467,6 +2712,8 @@ module rxdsp_tb;
     input_mode = INPUT_ZERO;
     error_count = 0;
     symbol_edge = -3;
+    symbol_rise_ns = 0.0;
+    symbol_step_ns = 0.0;
     total_edges = 0;
     compared_edges = 0;
     mismatch_count = 0;

@@ -183,8 +183,9 @@ until the test or run named in it passes.
      - medium
      - The write takes priority, and the slide is not made at that edge,
        with taps, offset and data unshifted.
-     - specification and interface notes; bench run ``registers``
-     - open: the rule is in the specification and the RTL, but no committed test places a register write on the edge of a slide
+     - specification and interface notes; bench run ``registers`` (write on
+       the slide edge, offset and tap)
+     - closed: passes in the simulator and in the sign-off bench
 
 Changes after the review
 ------------------------

@@ -589,13 +589,20 @@ gives 0.865 mm2 of cells and 1.767 mm2 of SRAM, so the core is 4.70 mm2.
    * - SRAM halo
      - 5 um
 
-The SRAMs sit in two rows flush with the north and south core edges, each
+The SRAMs sit in two rows along the north and south core edges, each
 turned so that the port it is read through faces the core. Read data have
 half a cycle and a 27.6 fF pin limit, which a wire around the macro breaks.
 
 - North row, west to east: ``u_delay`` (MX, read port 1 facing south), then
   ``u_survivor[0]`` to ``[3]`` (R0, port 0 facing south), spread evenly over
-  the core width with channels of about 74 um.
+  the core width with channels of about 70 um. The survivor banks are flush
+  with the north core edge. The delay line stands 20.7 um (three steps of
+  the 6.9 um pin grid) inside the north and west core edges: mirrored, it
+  has its write port's address and controls on its west edge and its write
+  data and mask on its north edge, and flush with the corner those wires ran
+  along the supply ring with no row within reach, where the antenna repair
+  could place no diode (worst ratio 1670 against 400 in the first whole
+  sign-off run). The rows around it take the diodes.
 - South row: the four histories (MX, port 0 facing north), packed from the
   east edge with channels of at least 40 um, leaving the west 600 um free.
 

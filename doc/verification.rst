@@ -167,6 +167,16 @@ The run keeps the inputs at zero, except where random traffic is needed:
   window 1 at 2000 has a dominant tap 15 and must move to 2001. Window 2 at 16
   and window 3 at 3980 push past the ends of the span and must stay. The
   shifted taps are read back too,
+- place a register write on the exact edge of an auto-slide (review SR-6).
+  The bench times the write from the ports by the acknowledge timing of the
+  interface notes, with the update every 128 symbols, a hold of 1 and a
+  margin of 16. An offset write to window 0 and a tap 7 write to window 3
+  each land on the edge at which the window and a control window would
+  slide. The written value must stand, the target's offset and taps must be
+  unshifted while the control window has slid, and the next slide must start
+  from the written state. A copy of the RTL in which the slide wins, and one
+  in which both are made, each fail this step, as does a write placed one
+  edge early or late,
 - walk a blocking tap through the margin test. Each window has an end tap of
   100 (used value) and one other tap of 85, so the end tap is one short of a
   margin of 16 and the window must not slide. The 85 visits every other tap,

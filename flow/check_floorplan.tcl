@@ -97,7 +97,15 @@ foreach inst $macros {
     } else {
         check {[string match *survivor* $name] || [string match *delay* $name]} "$name is in the north row"
         check {[read_side $inst] eq "south"} "$name reads on its [read_side $inst] side, away from the core"
-        check {[$box yMax] == [$core yMax]} "$name does not hang from the core's north edge"
+        set clearance [expr {[string match *delay* $name] ? [ord::microns_to_dbu $delay_line_clearance] : 0}]
+        check {[$box yMax] == [$core yMax] - $clearance} \
+            [format "%s has its top edge %.3f um below the core's north edge, not %.3f um" $name \
+                [um [expr {[$core yMax] - [$box yMax]}]] [um $clearance]]
+        if {$clearance} {
+            check {[$box xMin] - [$core xMin] >= $clearance} \
+                [format "%s stands %.3f um from the core's west edge, less than %.3f um" $name \
+                    [um [expr {[$box xMin] - [$core xMin]}]] [um $clearance]]
+        }
     }
     check {[top_error [um [$box yMax]]] <= $macro_top_tolerance} \
         [format "%s has its top edge at %.3f um, off the 6.9 um grid plus 0.8 um" $name [um [$box yMax]]]

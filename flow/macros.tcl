@@ -59,16 +59,23 @@ proc snap {value step} {
 
 # NORTH ROW
 # Survivor banks and delay line hang from the core's top edge, spread over the whole width. Port 0
-# lies on the bottom edge of an unturned macro.
-set channel [expr {($core_right - $core_left - [total_width $north]) / ([llength $north] - 1)}]
+# lies on the bottom edge of an unturned macro, with its address and controls on the west edge.
+#
+# The mirrored delay line has its write port on its north and west edges. Flush with the core's
+# corner, the wires into that port ran along the supply ring with no row within reach, and the
+# antenna repair could place no diode (worst ratio 1670 against 400 at addr0[0]). It therefore stands
+# delay_line_clearance inside both edges, a multiple of the 6.9 um pin grid, with rows around it.
+set start [expr {$core_left + ([llength $delay_lines] ? $delay_line_clearance : 0.0)}]
+set channel [expr {($core_right - $start - [total_width $north]) / ([llength $north] - 1)}]
 if {$channel < $macro_least_channel} {
     error [format "north channels of %.1f um are narrower than %.1f um" $channel $macro_least_channel]
 }
-set x $core_left
+set x $start
 foreach inst $north {
     set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
     set orientation [expr {[reads_port1 $inst] ? "MX" : "R0"}]
-    place_macro -macro_name [$inst getName] -location [list [snap $x 0.005] [expr {$core_top - $height}]] -orientation $orientation -exact
+    set drop [expr {$inst in $delay_lines ? $delay_line_clearance : 0.0}]
+    place_macro -macro_name [$inst getName] -location [list [snap $x 0.005] [expr {$core_top - $height - $drop}]] -orientation $orientation -exact
     set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + $channel}]
 }
 

@@ -17,6 +17,7 @@ set macro_top_tolerance 0.15
 set macro_halo 5.0
 set macro_least_channel 40.0
 set west_keep_out 600.0             ;# the southwest corner stays free of histories for the ADC and ted logic
+set delay_line_clearance 20.7       ;# rows north and west of the delay line's write port, for its antenna diodes
 
 # PINS
 set signal_vertical_layers {met2 met4}

@@ -42,16 +42,31 @@ proc eco_report {} {
 eco_report
 
 # REPAIR
+# This mode holds scan_en and test_mode by case analysis, which hides the slews on their nets; sign-off
+# checks them all the same, and found a scan enable pin at 0.766 ns against 0.75 after routing. They
+# are freed while the limits are counted and repaired, with a margin on slew for the difference between
+# this stage's extraction and sign-off's.
+proc free_test_ports {} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+}
+proc hold_test_ports {} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
+free_test_ports
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+hold_test_ports
 puts [format "before the ECO: setup %.3f ns, hold %.3f ns, %d slew and load violations" \
     $setup_slack $hold_slack $limits]
 
 if {$setup_slack < $setup_margin || $hold_slack < 0 || $limits > 0} {
     remove_fillers
     global_route -start_incremental
-    repair_design
+    free_test_ports
+    repair_design -slew_margin $eco_slew_margin
+    hold_test_ports
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement

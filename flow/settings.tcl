@@ -68,6 +68,7 @@ set clock_leaf_layers met1-met3
 # TIMING REPAIR
 set setup_margin 0.05
 set hold_margin 0.05
+set eco_slew_margin 10               ;# percent, for the ECO: sign-off's extraction reads slews a little above the flow's
 
 # ROUTING
 set min_routing_layer met1

@@ -2,7 +2,7 @@ namespace eval hook {}
 
 # CLOCK TREE
 proc hook::cts_options {max_skew leaf_slew} {
-    return [list -max_skew $max_skew -max_slew $leaf_slew]
+    return [list -max_skew $max_skew -max_slew $leaf_slew -load_ratio $::clock_load_ratio]
 }
 
 # ROUTING

@@ -188,8 +188,11 @@ ci:
 	$(MAKE) equivalence LAYOUT=$(BUILD_DIR)/16_eco.odb
 
 # SIGN-OFF
+# SIGNOFF_FLAGS takes --record, which writes runs/signoff.csv. The own checks all run, and any one that
+# fails fails the target.
+SIGNOFF_FLAGS ?=
 signoff: final views
 	@status=0; \
-	signoff run signoff/rxdsp.toml --out build/signoff/rxdsp -j 8 || status=1; \
-	$(MAKE) own-checks || status=1; \
+	signoff run signoff/rxdsp.toml --out build/signoff/rxdsp -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status

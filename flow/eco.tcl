@@ -42,20 +42,25 @@ proc eco_report {} {
 eco_report
 
 # REPAIR
-# This mode holds scan_en and test_mode by case analysis, which hides the slews on their nets; sign-off
-# checks them all the same, and found a scan enable pin at 0.766 ns against 0.75 after routing. They
-# are freed while the limits are counted and repaired, with a margin on slew for the difference between
-# this stage's extraction and sign-off's.
+# This mode holds scan_en and test_mode by case analysis, which hides their nets and the scan paths;
+# sign-off checks them all the same. It found a scan enable pin at 0.766 ns against 0.75 after
+# routing, and the routed checks a shift-mode hold miss of 0.005 ns from scan_en at the slow corner,
+# which no earlier stage repairs on routed wires. Both ports are freed, with scan_en under the shift
+# mode's input delays, while the limits and hold are counted and repaired. Hold is the same check in
+# both modes, as the tree is; slews get a margin for the difference between this stage's extraction
+# and sign-off's.
 proc free_test_ports {} {
     unset_case_analysis [get_ports {test_mode scan_en}]
+    set_input_delay {*}[at_mean_arrival clk_sym] -max 4.0 [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk_sym] -min 0.0 [get_ports scan_en]
 }
 proc hold_test_ports {} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
 set setup_slack [worst_slack -max]
-set hold_slack [worst_slack -min]
 free_test_ports
+set hold_slack [worst_slack -min]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 hold_test_ports
 puts [format "before the ECO: setup %.3f ns, hold %.3f ns, %d slew and load violations" \
@@ -68,7 +73,9 @@ if {$setup_slack < $setup_margin || $hold_slack < 0 || $limits > 0} {
     repair_design -slew_margin $eco_slew_margin
     hold_test_ports
     repair_timing -setup -setup_margin $setup_margin
+    free_test_ports
     repair_timing -hold -hold_margin $hold_margin
+    hold_test_ports
     detailed_placement
     global_route -end_incremental
     repair_antennas $diode_master -ratio_margin $antenna_margin

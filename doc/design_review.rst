@@ -204,18 +204,22 @@ independent review; each is listed with the run that measured it.
      - the detector came out at 46k cells against 32k planned, and 64 is
        the value of the range nearest the 90,000-instance plan
      - run 00a
-   * - delay line turned MX, read port 1 facing the core
+   * - delay line turned MX, read port 1 facing the core, and set 20.7 um
+       inside the north and west core edges
      - in R0 its read data ran around the macro and broke the 27.6 fF pin
-       limit, which repair could not mend; the write port then faces the
-       north edge, where antenna repair has no rows
-     - runs 01 to 11, sign-off antenna check
+       limit, which repair could not mend; turned, its write port faced the
+       north edge, where antenna repair had no rows (run C: 8 nets), until
+       the inset gave it rows
+     - runs 01 to 12, run E (antenna passes), sign-off antenna check
    * - clock tree built by the tool (skew and slew bounded, trunk rule on
        every net above the leaves) instead of the pre-placed trunk and
        H-tree
-     - the tool's tree met the insertion, skew and slew targets; holding
-       its trunk to met4 and met5 by net cost 0.5 to 1.2 ns of insertion
-       and about 1 ns of skew, so part of the trunk runs on met3
-     - runs 01 to 11, own clock-tree and trunk checks
+     - the tool's tree, with its slew aim on its own nets loosened by a
+       third, meets the insertion, skew and slew targets; holding its trunk
+       to met4 and met5 by net put it at 5.05 ns, and no tree built by
+       script to the plan came within the 4.5 ns cap once held to the rule,
+       so much of the trunk runs on met3 and the trunk rule fails
+     - runs 01 to 14, own clock-tree and trunk checks
    * - clock gates two buffer levels above their registers, not one
      - as the tool built the tree
      - run 11

@@ -705,3 +705,19 @@ H-tree, 0.8 ns of gate and 0.6 ns of leaf, 3.4 ns in all. SRAM clock pins
 hang on the register tree at the mean arrival, and so do port registers,
 since sign-off holds port registers within 300 ps of the mean. ``clk_reg``
 has its own small tree on the east edge.
+
+As built, the flow does not follow this plan. The tree is the tool's, with
+the skew bounded at 0.40 ns, 0.20 ns at the leaves at the slow corner, and
+its slew aim on its own nets loosened by a third, which gives fewer and
+larger stages. The trunk rule is put on every net above the leaves at global
+routing, but those nets are not held to met4 and met5, and much of their
+length is routed on met3 at the default width, so the trunk grade check
+fails. Trees built by script to the plan (a pre-placed trunk, H-trees of 4
+to 64 regional drivers with repeaters, a fishbone, gate copies, leaf buffers
+by script, delay cells to balance) did not come within the 4.5 ns cap once
+held to the rule: the H-tree levels took 1.5 to 1.9 ns against the 0.9 ns
+budgeted, and a clock gate 0.45 to 0.65 ns, with the rule's wire costing
+about 0.36 fF/um on met5 and 0.16 fF/um on met4. The best routed trial had
+5.24 ns of insertion at ss (runs/13_clock_trunk_trials.rst). Meeting both
+the cap and the rule needs a change in the plan, such as a clock pin nearer
+the centre of the sinks or a cap that allows for the rule's wire.

@@ -138,3 +138,27 @@ route's, DRC the router's count at the end of detailed route.
      - 0
      - 0
      - 2.93 mm2, 62%
+   * - `13 <13_clock_trunk_trials.rst>`_
+     - clock tree trials
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `14 <14_clean_signoff.rst>`_ (run E, 2474e86)
+     - sign-off, clean checkout
+     - +0.047
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 2.91 mm2, 62%
+   * - `14 <14_clean_signoff.rst>`_ (run F, ccd8365)
+     - sign-off, clean checkout
+     - +0.069
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 2.97 mm2, 63%

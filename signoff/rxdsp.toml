@@ -129,3 +129,49 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
+
+# FAULTS
+# Deliberate test bugs for the own checks: each damages the DEF that one check reads, in sign-off's
+# copy of the build, and the check must fail with the line named. The clock-trunk check has none,
+# since it fails on the layout as built. make -o keeps the damaged DEF from being written again.
+[[fault]]
+name = "macro_off_grid"
+build = "python3 tests/faults/damage.py macro-off-grid build/rxdsp/placed.def"
+command = "make -o build/rxdsp/placed.def check-floorplan"
+says = "off the 6.9 um grid"
+needs = ["build/rxdsp/placed.def", "build/rxdsp/synth/rxdsp.v"]
+
+[[fault]]
+name = "weak_data_drivers"
+build = "python3 tests/faults/damage.py weak-data-drivers build/rxdsp/final/rxdsp.def"
+command = "make -o build/rxdsp/final/rxdsp.def grade-transition"
+says = "GRADE TRANSITION ss_100C_1v60: FAIL"
+needs = ["build/rxdsp/final/rxdsp.def", "build/rxdsp/eco/spef/*.spef", "build/grade/lib/*.lib"]
+
+[[fault]]
+name = "weak_clock_tree"
+build = "python3 tests/faults/damage.py weak-clock-tree build/rxdsp/final/rxdsp.def"
+command = "make -o build/rxdsp/final/rxdsp.def clock-tree"
+says = "CLOCK TREE ss_100C_1v60: FAIL"
+needs = ["build/rxdsp/final/rxdsp.def", "build/rxdsp/eco/spef/*.spef", "build/grade/lib/*.lib"]
+
+[[fault]]
+name = "cut_scan_enable"
+build = "python3 tests/faults/damage.py cut-scan-enable build/rxdsp/final/rxdsp.def"
+command = "make -o build/rxdsp/final/rxdsp.def scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/rxdsp/final/rxdsp.def"]
+
+[[fault]]
+name = "unreset_output"
+build = "python3 tests/faults/damage.py unreset-output build/rxdsp/final/rxdsp.def"
+command = "make -o build/rxdsp/final/rxdsp.def reset-x-layout"
+says = "RESET X FAIL"
+needs = ["build/rxdsp/final/rxdsp.def"]
+
+[[fault]]
+name = "swapped_gate"
+build = "python3 tests/faults/damage.py swap-gate build/rxdsp/final/rxdsp.def"
+command = "make -o build/rxdsp/final/rxdsp.def equivalence-layout"
+says = "equivalence-layout: FAILED"
+needs = ["build/rxdsp/final/rxdsp.def", "build/rxdsp/synth/stages/*", "build/grade/lib/*.lib"]

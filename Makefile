@@ -178,10 +178,12 @@ check-routed: $(BUILD_DIR)/16_eco.odb
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The function checks, then the floorplan and scan rules and the sign-off constraints check on the
-# placed layout, then the flow through detailed routing and the ECO, checked in both modes.
+# The function checks and the clock-gate activity bench, then the floorplan and scan rules and the
+# sign-off constraints check on the placed layout, then the flow through detailed routing and the ECO,
+# checked in both modes.
 ci:
 	signoff run signoff/rxdsp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+	$(MAKE) gate-activity
 	$(MAKE) check-floorplan
 	signoff run signoff/rxdsp.toml --early $(BUILD_DIR)/placed.def --out build/signoff/ci-early -j 8
 	$(MAKE) check-routed

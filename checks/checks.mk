@@ -20,9 +20,9 @@ CLOCK_CHECKS := $(if $(ROUTED),clock-tree grade-trunk)
 TRANSITION_CLASSES ?= $(if $(ROUTED),data clock,data)
 
 .PHONY: own-checks grade-transition grade-trunk clock-tree scan-shift reset-x reset-x-synth reset-x-layout \
-        equivalence equivalence-synth equivalence-layout
+        equivalence equivalence-synth equivalence-layout gate-activity
 
-own-checks: check-floorplan grade-transition $(CLOCK_CHECKS) scan-shift reset-x equivalence
+own-checks: check-floorplan grade-transition $(CLOCK_CHECKS) scan-shift reset-x equivalence gate-activity
 	@echo "own checks passed on $(LAYOUT)"
 
 # $(call own_check,NAME,COMMAND,PASS_LINE): a shell fragment that runs the command into its log,
@@ -75,6 +75,13 @@ reset-x-synth: $(SYNTH_NETLIST)
 
 reset-x-layout: $(LAYOUT_NETLIST)
 	@$(call own_check,$@,$(call simulate,reset_x_tb,$(CELL_MODELS) $(SRAM_MODELS) $< tests/reset/reset_x_tb.sv),RESET X PASS)
+
+# CLOCK-GATE ACTIVITY
+# The adaptation unit's gates open only for a due update or a write of their own group, on the RTL.
+# Sign-off's mutants run on a flattened design, where this bench's probes have no names.
+gate-activity:
+	@$(call own_check,$@,$(call simulate,rxdsp_gate_tb,$(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) \
+		tests/gates/rxdsp_gate_tb.sv),BENCH PASS)
 
 # EQUIVALENCE
 equivalence: equivalence-synth equivalence-layout

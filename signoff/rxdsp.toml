@@ -131,8 +131,8 @@ stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
 
 # FAULTS
-# Deliberate test bugs for the own checks: each damages the DEF that one check reads, in sign-off's
-# copy of the build, and the check must fail with the line named. The clock-trunk check has none,
+# Deliberate test bugs for the own checks: each damages the RTL or the DEF that one check reads, in
+# sign-off's copy of the build, and the check must fail with the line named. The clock-trunk check has none,
 # since it fails on the layout as built. make -o keeps the damaged DEF from being written again.
 [[fault]]
 name = "macro_off_grid"
@@ -175,3 +175,9 @@ build = "python3 tests/faults/damage.py swap-gate build/rxdsp/final/rxdsp.def"
 command = "make -o build/rxdsp/final/rxdsp.def equivalence-layout"
 says = "equivalence-layout: FAILED"
 needs = ["build/rxdsp/final/rxdsp.def", "build/rxdsp/synth/stages/*", "build/grade/lib/*.lib"]
+
+[[fault]]
+name = "gate_open_on_any_write"
+patch = "tests/faults/gate_open_on_any_write.patch"
+command = "make gate-activity"
+says = "BENCH FAIL"

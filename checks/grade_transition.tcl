@@ -9,6 +9,11 @@ set label(clock) "clock nets"
 
 open_layout $::env(LAYOUT) $corner
 set parasitics [load_parasitics $corner]
+# Clock transitions are those of the built tree: with ideal clocks the register clock pins would take
+# the ideal transition instead.
+if {"clock" in $classes} {
+    set_propagated_clock [all_clocks]
+}
 
 # Transitions are electrical: no net is left out as a constant of the mode.
 unset_case_analysis [get_ports {test_mode scan_en}]

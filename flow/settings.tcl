@@ -60,7 +60,7 @@ set clock_leaf_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky1
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16  ;# a fifth of clkinv_16's input load on the port net
 set clock_build_slew 0.36           ;# on the tree's own nets, below the limit of 0.40 for the trunk rule
 set clock_max_skew 0.40
-set clock_leaf_slew 0.20            ;# at the slow corner, for under 150 ps at the typical one
+set clock_leaf_slew 0.12            ;# at the slow corner: 0.20 gave 177 ps at the typical one by sign-off, against 150
 set clock_load_ratio 0.8            ;# loosens the tree builder's slew aim on its own nets by a third: fewer, larger stages
 set clock_split_slew 0.38           ;# a trunk span above this at global route is split
 set clock_trunk_layers met4-met5

@@ -58,17 +58,86 @@ proc hold_test_ports {} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
+# SLOW TRUNK SPANS
+# The tree was sized without the trunk rule, and the rule's wire on a span to several loads can break
+# the clock transition limit once extracted (a clkinv_16 at 0.45 ns over 0.38 pF at ss), which the
+# global route's estimate did not foresee. Such a span gets a copy of its driver beside it, on the
+# same input, which takes the half of the loads beyond their median along the longer side of their
+# spread; each driver then sees about half the wire.
+proc copy_driver {net} {
+    set block [ord::get_db_block]
+    set drivers {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers $iterm
+        } else {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    set driver [lindex $drivers 0]
+    set inst [$driver getInst]
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy"]
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setOrient [$inst getOrient]
+    $copy setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    set copy_net [odb::dbNet_create $block "[$net getName]_copy"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    foreach load $moved {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    assign_ndr -ndr clock_trunk -net [$copy_net getName]
+    return [$copy getName]
+}
+set slow_spans {}
+foreach net [lindex [clock_nets] 0] {
+    set load_pins [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    set drivers 0
+    foreach iterm [$net getITerms] {
+        incr drivers [$iterm isOutputSignal]
+    }
+    if {[llength $load_pins] < 2 || $drivers != 1} continue
+    set worst 0.0
+    foreach pin $load_pins {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst > $clock_split_slew} {
+        lappend slow_spans $net
+        puts [format "%s: %.3f ns at %d loads" [$net getName] $worst [llength $load_pins]]
+    }
+}
+
 set setup_slack [worst_slack -max]
 free_test_ports
 set hold_slack [worst_slack -min]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 hold_test_ports
-puts [format "before the ECO: setup %.3f ns, hold %.3f ns, %d slew and load violations" \
-    $setup_slack $hold_slack $limits]
+puts [format "before the ECO: setup %.3f ns, hold %.3f ns, %d slew and load violations, %d slow trunk spans" \
+    $setup_slack $hold_slack $limits [llength $slow_spans]]
 
-if {$setup_slack < $setup_margin || $hold_slack < 0 || $limits > 0} {
+if {$setup_slack < $setup_margin || $hold_slack < 0 || $limits > 0 || [llength $slow_spans] > 0} {
     remove_fillers
     global_route -start_incremental
+    foreach net $slow_spans {
+        puts "[$net getName]: driver copied as [copy_driver $net]"
+    }
     free_test_ports
     repair_design -slew_margin $eco_slew_margin
     hold_test_ports

@@ -180,14 +180,15 @@ check-routed: $(BUILD_DIR)/16_eco.odb
 # CONTINUOUS INTEGRATION
 # The function checks and the clock-gate activity bench, then the floorplan and scan rules and the
 # sign-off constraints check on the placed layout, then the flow through detailed routing and the ECO,
-# checked in both modes.
+# checked in both modes, with the scan shift of all eight chains, the four-state reset and the
+# equivalence of the routed netlist.
 ci:
 	signoff run signoff/rxdsp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 	$(MAKE) gate-activity
 	$(MAKE) check-floorplan
 	signoff run signoff/rxdsp.toml --early $(BUILD_DIR)/placed.def --out build/signoff/ci-early -j 8
 	$(MAKE) check-routed
-	$(MAKE) equivalence LAYOUT=$(BUILD_DIR)/16_eco.odb
+	$(MAKE) -k scan-shift reset-x equivalence LAYOUT=$(BUILD_DIR)/16_eco.odb
 
 # SIGN-OFF
 # SIGNOFF_FLAGS takes --record, which writes runs/signoff.csv. The own checks all run, and any one that

@@ -45,7 +45,7 @@ clipped at the low and at the high end.
 Readings of the specification
 -----------------------------
 
-Where the specification leaves a choice we took the following readings:
+Where the specification leaves a choice, the model takes these readings:
 
 - The detector starts at time 0 with path metrics and decisions at 0.
 - In the timing-error estimate for time ``n``, ``yt(n - 1)`` is the value
@@ -123,9 +123,9 @@ sliding window and with ``G1`` at 1.0.
 Channel
 -------
 
-Every case draws random PAM3 symbols for the far end and for our transmitter
+Every case draws random PAM3 symbols for the far end and for the local transmitter
 from its own seed. The ADC sample is the far-end symbols through the
-far-end response, plus our symbols through the echo path and the two
+far-end response, plus the local symbols through the echo path and the two
 reflections, plus coloured noise, rounded to an integer. The far-end main
 cursor of symbol ``k`` is on the sample at index ``k``. The figures are typed
 in as ADC LSB per unit symbol.
@@ -202,7 +202,7 @@ moves by one used LSB (1/256 of a symbol) per symbol, and a hundred such taps ke
 an error of over 100 rms in ``z`` units, which closes the eye. The dense
 canceller alone at exponent 4 fails this way even on a line without echo.
 
-We measured the adapt_reset line from reset with the FFE, dense and window
+The adapt_reset line was measured from reset with the FFE, dense and window
 exponents below (target 6 and predictors 8 in every row). The error rate is
 taken after 6000 symbols and the rms error is that of ``z`` against the target
 response of the decisions.
@@ -270,7 +270,7 @@ symbols.
   target preload, and neither the FFE nor the dense canceller adapted, 20000
   symbols on the windows line.
 - code10: as workload, with code 10 on 5 % of the transmit symbols, 8192
-  symbols. Our transmitter sends 0 at those places.
+  symbols. The local transmitter sends 0 at those places.
 - decimated: all five units at decimation exponent 7, with the FFE, dense and
   target adapted and the windows and predictors not, and the preload, 12288
   symbols.

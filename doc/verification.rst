@@ -16,7 +16,7 @@ clock. Both resets are asserted at time zero and released one after the other.
 Mid-traffic resets are asserted at a random phase of ``clk_sym`` and released at
 its falling edge.
 
-We count symbol edges as the specification does. The first ``clk_sym`` edge
+Symbol edges are counted as the specification counts them. The first ``clk_sym`` edge
 with ``rst_sym_n`` high is edge -2, so index ``k`` of a case is captured at edge
 ``k``. Inputs for edge ``k`` are driven at the falling edge before it, and the
 outputs after edge ``k`` are sampled at the falling edge after it. The register
@@ -225,7 +225,7 @@ symbols while ``rst_sym_n`` is low and at edges -2 and -1:
 
 The alive flag reaches the register side through a synchronizer. An
 acknowledge seen within 3.5 ``clk_reg`` cycles of a symbol-domain reset can
-still come from the access made before the reset, so we accept the pre-reset
+still come from the access made before the reset, so the bench accepts the pre-reset
 result in that window. A later acknowledge during the reset fails.
 
 Ties

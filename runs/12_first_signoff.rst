@@ -1,7 +1,7 @@
 First whole sign-off run
 ========================
 
-We ran the sign-off command on every check (run C below) on the layout that
+The sign-off command was run on every check (run C below) on the layout that
 the flow builds at commit 8a2442b, after four fixes that earlier partial runs
 had called for:
 

@@ -60,10 +60,10 @@ proc hold_test_ports {} {
 }
 # SLOW TRUNK SPANS
 # The tree was sized without the trunk rule, and the rule's wire on a span to several loads can break
-# the clock transition limit once extracted (a clkinv_16 at 0.45 ns over 0.38 pF at ss), which the
-# global route's estimate did not foresee. Such a span gets a copy of its driver beside it, on the
-# same input, which takes the half of the loads beyond their median along the longer side of their
-# spread; each driver then sees about half the wire.
+# the clock transition limit once extracted (a clkinv_16 at 0.45 ns over 0.38 pF at ss); the global
+# route stage saw it (0.43 ns) but splits only spans to one load. Such a span gets a copy of its
+# driver beside it, on the same input, which takes the half of the loads beyond their median along
+# the longer side of their spread; each driver then sees about half the wire.
 proc copy_driver {net} {
     set block [ord::get_db_block]
     set drivers {}

@@ -4,17 +4,17 @@ rxdsp,bench_symbol_error_rate,0
 rxdsp,bench_symbols_per_cycle,1
 rxdsp,bench_ted_mean,0.3768
 rxdsp,bench_ted_sigma,20.6722
-rxdsp,cell_area_um2,1.13213e+06
+rxdsp,cell_area_um2,1.1272e+06
 rxdsp,core_area_um2,4.70785e+06
 rxdsp,die_area_um2,5.14713e+06
-rxdsp,excepted_endpoints,19042
+rxdsp,excepted_endpoints,19048
 rxdsp,exceptions,9
-rxdsp,hold_slack_ns,0.101834
+rxdsp,hold_slack_ns,0.103162
 rxdsp,latency_spread_cycles,0
 rxdsp,max_delays_ns,49.615
 rxdsp,period_ns,9.615
-rxdsp,power_mw,254.99
-rxdsp,setup_slack_ns,0.197658
+rxdsp,power_mw,258.012
+rxdsp,setup_slack_ns,0.202371
 rxdsp,synth_cells,102026
-rxdsp,timed_endpoints,66051
-rxdsp,wire_length_um,5.40353e+06
+rxdsp,timed_endpoints,66054
+rxdsp,wire_length_um,5.4533e+06

@@ -81,7 +81,10 @@ until the test or run named in it passes.
        sized for 150 ps at typical, about 3.4 ns in all.
      - own insertion and skew script at every corner after the clock tree
        and after routing; trunk grade check
-     - partly: insertion and skew pass at every corner on run C's layout; the planned trunk is not built and the trunk rule fails
+     - partly: on run H's layout insertion and skew pass at every corner
+       (3.88 ns and 0.41 ns at ss by the own check) and sign-off's 150 ps at
+       typical passes (clocks 16 of 16); the planned trunk is not built and
+       the trunk rule fails (runs 13 and 14)
    * - DR-7
      - After a symbol-domain reset the history and delay SRAMs hold old
        words that feed the LMS, an offset near 4096 reads words already
@@ -215,10 +218,12 @@ independent review; each is listed with the run that measured it.
        every net above the leaves) instead of the pre-placed trunk and
        H-tree
      - the tool's tree, with its slew aim on its own nets loosened by a
-       third, meets the insertion, skew and slew targets; holding its trunk
-       to met4 and met5 by net put it at 5.05 ns, and no tree built by
-       script to the plan came within the 4.5 ns cap once held to the rule,
-       so much of the trunk runs on met3 and the trunk rule fails
+       third, 0.12 ns aimed at the sinks and slow trunk spans given a copy
+       of their driver in the ECO, meets the insertion, skew and slew
+       targets; holding its trunk to met4 and met5 by net put it at 4.63 ns
+       and 0.72 ns of skew, and no tree built by script to the plan came
+       within the 4.5 ns cap once held to the rule, so much of the trunk
+       runs on met3 and the trunk rule fails
      - runs 01 to 14, own clock-tree and trunk checks
    * - clock gates two buffer levels above their registers, not one
      - as the tool built the tree

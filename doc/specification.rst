@@ -562,7 +562,7 @@ kit at build time, into build/grade/. It only tightens the kit.
 - The clock-trunk non-default rule: double width and double spacing on met4
   and met5.
 
-Two checks of our own read the routed layout: the worst transition per net
+Two of the project's own checks read the routed layout: the worst transition per net
 class at each corner, and every clock-trunk wire on met4 or met5 at double
 width.
 
@@ -656,7 +656,7 @@ strap on the east and west edges, and every 69 um over the ring on the north
 and south edges. Each SRAM's met4 supply ring is joined to VPWR and VGND by
 via4 wherever a met5 strap crosses it.
 
-We take the current as spread evenly over the core,
+The current is taken as spread evenly over the core,
 J = 95 mA / (2.70 mm x 1.74 mm) = 20 nA/um2. A strap fed at both ends and
 loaded evenly drops most in its middle, dV = j l^2 rho / (8 w), with j the
 current per um of length, l the distance between feed points, w the width
@@ -664,7 +664,7 @@ and rho the sheet resistance (met1 0.125, met4 0.047, met5 0.0285 ohm/sq).
 
 - met5: a strap serves a band one pitch high and is fed at both die edges,
   l = 2.78 mm, so dV = 0.556 mV x P/w. Holding this to half the budget
-  (18 mV) needs P/w of at most 32. We take w = 3.2 um and P = 69 um, ten
+  (18 mV) needs P/w of at most 32. The grid takes w = 3.2 um and P = 69 um, ten
   times the SRAM pin grid, which gives 12.0 mV. A strap end carries 1.9 mA,
   0.6 mA/um against the limit of 10.2 mA/um.
 - met4: between two met5 straps of its net the drop is 0.014 mV. The pitch
@@ -707,17 +707,21 @@ since sign-off holds port registers within 300 ps of the mean. ``clk_reg``
 has its own small tree on the east edge.
 
 As built, the flow does not follow this plan. The tree is the tool's, with
-the skew bounded at 0.40 ns, 0.20 ns at the leaves at the slow corner, and
-its slew aim on its own nets loosened by a third, which gives fewer and
-larger stages. The trunk rule is put on every net above the leaves at global
-routing, but those nets are not held to met4 and met5, and much of their
-length is routed on met3 at the default width, so the trunk grade check
-fails. Trees built by script to the plan (a pre-placed trunk, H-trees of 4
+the skew bounded at 0.40 ns, 0.12 ns at the sinks at the slow corner (0.20
+gave 177 ps at typical in sign-off, over its 150 ps), and its slew aim on
+its own nets loosened by a third, which gives fewer and larger stages. The
+trunk rule is put on every net above the leaves at global routing, but those
+nets are not held to met4 and met5, and much of their length is routed on
+met3 at the default width, so the trunk grade check fails. After routing,
+the ECO gives a copy of its driver to any trunk span to several loads whose
+extracted transition is over 0.38 ns, with half the loads. Trees built by script to the plan (a pre-placed trunk, H-trees of 4
 to 64 regional drivers with repeaters, a fishbone, gate copies, leaf buffers
 by script, delay cells to balance) did not come within the 4.5 ns cap once
 held to the rule: the H-tree levels took 1.5 to 1.9 ns against the 0.9 ns
 budgeted, and a clock gate 0.45 to 0.65 ns, with the rule's wire costing
-about 0.36 fF/um on met5 and 0.16 fF/um on met4. The best routed trial had
-5.24 ns of insertion at ss (runs/13_clock_trunk_trials.rst). Meeting both
+about 0.36 fF/um on met5 and 0.16 fF/um on met4. The best of those, routed,
+had 5.24 ns of insertion at ss; the tool's tree held to met4 and met5 had
+4.63 ns and 0.72 ns of skew, with 888 wires still off the rule, most of them
+pin access (runs/13_clock_trunk_trials.rst). Meeting both
 the cap and the rule needs a change in the plan, such as a clock pin nearer
 the centre of the sinks or a cap that allows for the rule's wire.

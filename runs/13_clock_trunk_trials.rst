@@ -57,6 +57,13 @@ routed layout with the flow's extraction.
        the same draw as the flow's eight)
      - routed 5.05 ns, skew 0.66 ns at ss; 180 wires off the rule (935 um
        at default width on met4 and met5, 150 um below met4)
+   * - tool's tree, held, 0.12 ns aim
+     - the flow of commit 07864c7 (0.12 ns at the sinks, driver copies in
+       the ECO) with its trunk nets held to met4 and met5 at global routing,
+       eight threads
+     - routed 4.630 ns, skew 0.716 ns at ss, setup -0.039 ns after the ECO;
+       888 wires off the rule (3.6 mm on met3, 2.0 mm on met2, 1.5 mm on
+       met1, most of them pin access)
    * - B
      - pre-placed trunk to the centre, the tool's tree below its end
      - 7.76 ns, skew 1.93 ns

@@ -126,3 +126,126 @@ build at 8 threads the ECO inserted 35 hold buffers; setup stayed at +0.069
 ns and hold at +0.068 ns, and the routed checks passed 128 of 128. That was
 a work tree; run G below is the clean checkout with the change committed.
 
+
+Run G: commit 5794206
+---------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone, build/ a link to
+an empty cache folder, eight threads. The flow's figures after the ECO at
+ss_100C_1v60 with the grade derates: setup +0.069 ns, hold +0.068 ns.
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 1541 s
+           fail slew/func/tt_025C_1v80: 177.33 ps (at most 150), u_window[1].u_echo.coef[10][0]$_DFF_PP0_/CLK; 2781 of 9423 pins over
+           fail slew/shift/tt_025C_1v80: 177.33 ps (at most 150), u_window[1].u_echo.coef[10][0]$_DFF_PP0_/CLK; 2781 of 9423 pins over
+   PASS  electrical   19 of 19 items passed, 1060 s
+   PASS  slack        45 of 45 items passed, 1072 s
+   PASS  mutants      2 of 2 items passed, 1637 s
+           note: survivor 22 (all): rtl/rxdsp_adapt.sv:363: 'write_group == 2'(g)' stuck at 1, in the logic of u_adapt.group_write
+   PASS  ir           2 of 2 items passed, 1990 s
+   PASS  lvs          11 of 11 items passed, 3044 s
+   PASS  drc          3 of 3 items passed, 5294 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL rxdsp (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off figures: setup slack +0.220 ns, hold slack +0.103 ns, 253.8 mW,
+cell area 1.147 mm2, wire 5.47 m, IR drop 0.68% (12.2 mV) on the worse rail,
+mutants 29 of 30 and 20 of 20.
+
+- Clocks: the loosened slew aim of the tree's own nets (commit 44ed12f) also
+  slowed the leaf nets. At typical, 2781 register clock pins are over
+  sign-off's 150 ps (DR-6). Run E's tree had passed this item.
+- Own checks: floorplan and scan rules, grade transition, clock tree, scan
+  shift, four-state reset of both netlists and equivalence of both netlists
+  passed; the clock-trunk check failed (990 wires off the rule). The grade
+  transition check then timed clocks as ideal, so the register clock pins
+  took the ideal transition: with the clocks propagated the same layout
+  reads 0.418 ns on 9 clock pins at ss, over the grade's 0.40 ns.
+- Mutant 22 opens group 2's clock gate of the adaptation unit on a write
+  of any predictor. The registers behind the gate hold by their own enables,
+  so no port shows it, and the proof was not decided in the time allowed.
+
+The drc check took 88 minutes, with fault and tree runs beside it.
+
+Fixes after run G
+-----------------
+
+- Own-check faults: seven [[fault]] entries, a deliberate bug each, planted
+  by sign-off in a copy of the build (commits a785c84, 29ca5d1). A partial
+  run (``--only faults``) on run G's build caught the six layout faults:
+  ``faults 6 of 6 items passed, 307 s``.
+- Clock-gate activity bench (commit 29ca5d1): on the RTL, every gate of the
+  adaptation unit stays closed for 2,000 cycles with adaptation off, and a
+  write of one predictor opens its own group's gate and no other. It fails
+  on mutant 22 (``write to group 0: gate openings 1 0 1 0``) and runs in
+  ``make ci`` and ``make own-checks``. It is not an extra sign-off bench:
+  sign-off mutates a flattened design, where the probes have no names.
+- The grade transition check propagates the clocks (commit f555f23).
+- The tree aims at 0.12 ns at the sinks at ss instead of 0.20 (commit
+  3616380), and the ECO copies the driver of a trunk span whose extracted
+  transition is over 0.38 ns, giving it half the loads (commit 2421640). In
+  a work tree at eight threads the ECO copied three drivers (0.452, 0.386
+  and 0.381 ns before); after it, on the flow's extraction: worst clock
+  transition 0.380 / 0.232 / 0.167 ns at ss / tt / ff, register clock pins
+  at most 112 ps at tt, insertion 3.882 / 2.028 / 1.368 ns, skew 0.406 /
+  0.212 / 0.139 ns, setup +0.004 ns, hold +0.067 ns, routed checks 128 of
+  128.
+
+Run H: commit 2421640
+---------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone, build/ a link to
+an empty cache folder, eight threads. The flow reproduced the work tree's
+figures exactly: three drivers copied in the ECO, setup +0.004 ns, hold
++0.067 ns after it.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 877 s
+   PASS  slack        45 of 45 items passed, 882 s
+   PASS  clocks       16 of 16 items passed, 1352 s
+   PASS  mutants      2 of 2 items passed, 1717 s
+           note: survivor 22 (all): rtl/rxdsp_adapt.sv:363: 'write_group == 2'(g)' stuck at 1, in the logic of u_adapt.group_write
+   PASS  ir           2 of 2 items passed, 1798 s
+   PASS  lvs          11 of 11 items passed, 2322 s
+   PASS  drc          3 of 3 items passed, 4154 s
+   PASS  faults       7 of 7 items passed, 289 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rxdsp: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+Sign-off figures: setup slack +0.202 ns (``u_regs.cfg_addr[2]`` to
+``u_regs.sym_rdata[11]``), hold slack +0.103 ns, 258.0 mW, cell area 1.127
+mm2, wire 5.45 m, IR drop 0.69% (12.4 mV) on the worse rail, mutants 29 of
+30 and 20 of 20, lines 99.9% and branches 99.4% covered.
+
+Own checks on the final layout:
+
+.. code-block:: text
+
+   FLOORPLAN CHECK: all 937 checks passed
+   ss_100C_1v60   data nets  worst 0.665 ns against 0.75 ns over 465591 pins, at _128566_/Y: ok
+   ss_100C_1v60   clock nets worst 0.380 ns against 0.40 ns over 12110 pins, at clkbuf_leaf_716_clk_sym/A: ok
+   ss_100C_1v60   insertion 3.882 ns against 4.50 ns, at u_detector.g_branch[21].u_branch.near[24]$_DFF_PP0_/CLK: ok
+   ss_100C_1v60   skew      0.406 ns against 0.60 ns, from u_detector.g_branch[11].u_branch.slope3[7]$_DFF_PP0_/CLK (3.476 ns): ok
+   tt_025C_1v80   insertion 2.028 ns against 4.50 ns, at u_detector.g_branch[21].u_branch.near[24]$_DFF_PP0_/CLK: ok
+   ff_n40C_1v95   insertion 1.368 ns against 4.50 ns, at u_detector.g_branch[21].u_branch.near[24]$_DFF_PP0_/CLK: ok
+   met4: 24772.0 um at double width or more
+   met1: 5437.7 um off the rule
+   met2: 15127.3 um off the rule
+   met3: 35975.9 um off the rule
+   CLOCK TRUNK: FAIL, 3014 wires off the rule
+   SCAN SHIFT PASS
+   RESET X PASS: all outputs known in 2991 checks
+   equivalence-synth: passed in 74 s
+   equivalence-layout: passed in 74 s
+   gate-activity: passed in 0 s
+
+The message of commit 2421640 says that the global route's estimate had not
+seen the slow span; it had (0.43 ns on the six loads of
+``clknet_6_0_0_clk_sym``), but that stage splits only spans to one load. A
+later commit corrects the ECO's comment.
+
+The trunk check counts more wires off the rule than in run G (3014 against
+990): the tighter aim at the sinks gives more tree nets, and the driver
+copies add three. ``make signoff`` exits with an error for that check alone.

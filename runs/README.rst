@@ -162,3 +162,19 @@ route's, DRC the router's count at the end of detailed route.
      - 0
      - 0
      - 2.97 mm2, 63%
+   * - `14 <14_clean_signoff.rst>`_ (run G, 5794206)
+     - sign-off, clean checkout
+     - +0.069
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 2.97 mm2, 63%
+   * - `14 <14_clean_signoff.rst>`_ (run H, 2421640)
+     - sign-off, clean checkout: SIGNOFF PASS
+     - +0.004
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 2.95 mm2, 63%

@@ -86,3 +86,9 @@ max = 96
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline at RTL freeze: the frozen netlist's 2.632 mm2 of cells and SRAMs at 56% starting
+# utilization give a 4.70 mm2 core, and with its ring margin a 3:2 die of 5.147 mm2.
+[[goal]]
+figure = "die_area_um2"
+max = 5150000

@@ -11,3 +11,11 @@ proc hook::net_layers {nets layers} {
         set_net_routing -layers $layers [lmap net $nets { $net getName }]
     }
 }
+
+proc hook::first_nets {nets} {
+    return [list -first_nets [lmap net $nets { $net getName }]]
+}
+
+proc hook::cts_gate_options {cluster_size} {
+    return [list -clone_clock_gates -sink_clustering_size $cluster_size]
+}

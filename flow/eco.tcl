@@ -104,6 +104,9 @@ proc copy_driver {net} {
         $iterm connect $copy_net
     }
     assign_ndr -ndr clock_trunk -net [$copy_net getName]
+    if {$::clock_tree eq "designed"} {
+        hook net_layers [list $copy_net] $::clock_trunk_layers
+    }
     return [$copy getName]
 }
 set slow_spans {}

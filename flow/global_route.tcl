@@ -17,6 +17,9 @@ lassign [clock_nets] trunk_nets leaf_nets
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
+if {$clock_tree eq "designed"} {
+    hook net_layers $trunk_nets $clock_trunk_layers
+}
 hook net_layers $leaf_nets $clock_leaf_layers
 puts "[llength $trunk_nets] clock trunk nets, [llength $leaf_nets] clock leaf nets"
 

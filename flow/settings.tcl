@@ -64,6 +64,35 @@ set clock_leaf_slew 0.12            ;# at the slow corner: 0.20 gave 177 ps at t
 set clock_load_ratio 0.8            ;# loosens the tree builder's slew aim on its own nets by a third: fewer, larger stages
 set clock_split_slew 0.38           ;# a trunk span above this at global route is split
 set clock_trunk_layers met4-met5
+
+# The released layout keeps the tool's tree (flow/cts.tcl); the designed tree (flow/cts_designed.tcl)
+# misses the insertion cap and is kept for its trials.
+set clock_tree tool                 ;# tool or designed
+
+# DESIGNED CLOCK TREE
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
+set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
+set clock_leaf_master sky130_fd_sc_hd__clkbuf_16
+set clock_sram_leaf_master sky130_fd_sc_hd__clkdlybuf4s25_2
+set clock_stage_load 0.25           ;# pF of rule wire and pins on one stage
+set rule_h_capacitance 0.36e-3      ;# pF/um, met5 at 3.2 um
+set rule_v_capacitance 0.16e-3      ;# pF/um, met4 at 0.6 um
+set rule_h_resistance 8.9e-6        ;# kohm/um
+set rule_v_resistance 7.8e-5
+set gate_registers 8                ;# sdlclkp_4 gives 150 ps at typical up to about 45 fF
+set gate_span 60.0
+set leaf_registers 20
+set leaf_span 70.0
+set middle_leaves 6
+set gate_middle_leaves 4
+set middle_inverts 0                 ;# buffers at the intermediate level: an inverter's input loads the regional net fivefold
+set root_inverts 1                   ;# an inverter at the pin: faster than a buffer despite its load on the port
+set middle_span 160.0
+set region_levels 4                 ;# below the north-south split: 32 regional drivers
+set trunk_inset 12.0
+set tree_padding 2                  ;# sites
+set strap_clearance 0.5             ;# um from a met4 strap edge to a pin, for a rule track within reach
 set clock_leaf_layers met1-met3
 
 # TIMING REPAIR

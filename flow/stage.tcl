@@ -83,7 +83,7 @@ proc clock_nets {} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^sky130_fd_sc_hd__(clkbuf|clkinv|buf|inv|sdlclkp)_} $master]} {
+            if {[regexp {^sky130_fd_sc_hd__(clkbuf|clkinv|clkdlybuf4s[0-9]+|buf|inv|sdlclkp)_} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]

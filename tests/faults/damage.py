@@ -11,11 +11,15 @@ damaged one. Every edit is made in place on the DEF that the check reads, by a r
     damage.py cut-scan-enable DEF     one scan flop's scan enable pin is taken off its net
     damage.py unreset-output DEF      the flop behind an output loses its clock and its reset
     damage.py swap-gate DEF           one nand2 becomes a nor2
+    damage.py trunk-on-met3 DEF       the longest met4 or met5 run of a clock trunk net moves to met3
+    damage.py narrow-trunk DEF        the longest met4 or met5 run of a clock trunk net drops to default width
 """
 import re
 import sys
 
 SRAM = re.compile(r"^(\s*-\s+\S+\s+sky130_sram_\S+\s.*\(\s*)(-?\d+)\s+(-?\d+)(\s*\).*)$")
+TREE_CELL = re.compile(r"sky130_fd_sc_hd__(clkbuf|clkinv|clkinvlp|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s|buf|inv|sdlclkp|dlclkp|diode)_\d+")
+TRUNK_RUN = re.compile(r"^(\s*(?:\+\s+ROUTED|NEW)\s+)(met4|met5)(\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)\s*;?\s*)$")
 
 
 def read(path):
@@ -167,6 +171,46 @@ def swap_gate(lines):
     raise SystemExit("damage: no nand2 in the DEF")
 
 
+def longest_trunk_run(lines):
+    """Line index, net and length in DEF units of the longest met4 or met5 run at the rule's width on a
+    trunk net: a net under the clock-trunk rule whose pins all lie on clock tree cells, diodes or ports."""
+    cells = components(lines)
+    best = None
+    for name, (start, end, pins) in nets(lines).items():
+        if "NONDEFAULTRULE" not in " ".join(lines[start:end + 1]):
+            continue
+        if not all(instance == "PIN" or TREE_CELL.fullmatch(cells.get(instance, (0, ""))[1]) for instance, _ in pins):
+            continue
+        for index in range(start, end + 1):
+            run = TRUNK_RUN.match(lines[index])
+            if not run:
+                continue
+            x0, y0, x1, y1 = run.group(4, 5, 6, 7)
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            length = abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))
+            if best is None or length > best[2]:
+                best = (index, name, length)
+    if best is None:
+        raise SystemExit("damage: no met4 or met5 run at the rule's width on a clock trunk net")
+    return best
+
+
+def trunk_on_met3(lines):
+    index, name, length = longest_trunk_run(lines)
+    run = TRUNK_RUN.match(lines[index])
+    lines[index] = f"{run.group(1)}met3{run.group(3)}"
+    return f"moved {length / units(lines):.1f} um of trunk net {name} from {run.group(2)} to met3"
+
+
+def narrow_trunk(lines):
+    # TAPER gives the run the layer's default width instead of the rule's.
+    index, name, length = longest_trunk_run(lines)
+    run = TRUNK_RUN.match(lines[index])
+    lines[index] = f"{run.group(1)}{run.group(2)} TAPER{run.group(3)}"
+    return f"narrowed {length / units(lines):.1f} um of trunk net {name} on {run.group(2)} to default width"
+
+
 ACTIONS = {
     "macro-off-grid": macro_off_grid,
     "weak-data-drivers": lambda lines: retype(lines, r"sky130_fd_sc_hd__buf_(6|8|12|16)", "sky130_fd_sc_hd__buf_1"),
@@ -174,6 +218,8 @@ ACTIONS = {
     "cut-scan-enable": cut_scan_enable,
     "unreset-output": unreset_output,
     "swap-gate": swap_gate,
+    "trunk-on-met3": trunk_on_met3,
+    "narrow-trunk": narrow_trunk,
 }
 
 

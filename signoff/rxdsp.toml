@@ -132,8 +132,9 @@ reason = "scan flops, chains and lockup latches are added by the layout flow aft
 
 # FAULTS
 # Deliberate test bugs for the own checks: each damages the RTL or the DEF that one check reads, in
-# sign-off's copy of the build, and the check must fail with the line named. The clock-trunk check has none,
-# since it fails on the layout as built. make -o keeps the damaged DEF from being written again.
+# sign-off's copy of the build, and the check must fail with the line named. The clock-trunk check fails
+# on the layout as built, so its entries wait in signoff/trunk_fault.toml.txt, which is not included.
+# make -o keeps the damaged DEF from being written again.
 [[fault]]
 name = "macro_off_grid"
 build = "python3 tests/faults/damage.py macro-off-grid build/rxdsp/placed.def"

@@ -685,43 +685,154 @@ uneven load of the SRAM rows, the dense canceller and the detector.
 Clock tree
 ----------
 
-``clk_sym`` enters at the southwest corner. The farthest registers are about
-2.3 mm from the pin to the centre of the sinks and another 1.9 mm from
-there, and all must be reached within 4.5 ns of insertion delay and 0.6 ns
-of skew at a clock slew of 0.40 ns. Sign-off also holds the slew at every
-register clock pin to 150 ps at the typical corner (about 0.23 ns at the
-slow corner), so the leaves are sized for that.
+``clk_sym`` enters on met5 at the southwest corner. Insertion delay must
+stay within 4.5 ns and skew within 0.6 ns at every corner, both read as the
+late arrival at every register and SRAM clock pin with the grade's derates,
+and clock transition within 0.40 ns. Sign-off also holds register clock
+pins to 150 ps at the typical corner (about 0.23 ns at the slow corner),
+and port registers to within 300 ps of the mean arrival. ``clk_reg`` has its
+own small tree on the east edge under the same rule.
 
-A tree of buffers every 400 um spends about 1 ns a millimetre under the
-derate and would miss the limit. The plan is a pre-placed trunk of large
-clock inverter pairs (sky130_fd_sc_hd__clkinv_16 class) about every 800 um
-on double-width met5, from the pin to the centre of the sinks, then an
-H-tree of the same kind over the centre band to sixteen regional drivers,
-then the clock gates one level above the leaf buffers. Every net above the
-leaf buffers, the port net included, uses the non-default rule of double
-width and spacing on met4 and met5. Leaf nets use met1 to met3 with default
-rules. The budget at the slow corner is about 1.1 ns of trunk, 0.9 ns of
-H-tree, 0.8 ns of gate and 0.6 ns of leaf, 3.4 ns in all. SRAM clock pins
-hang on the register tree at the mean arrival, and so do port registers,
-since sign-off holds port registers within 300 ps of the mean. ``clk_reg``
-has its own small tree on the east edge.
+Every net above the leaf level, the port net included, is routed on met4 or
+met5 under the trunk rule of double width and spacing. The leaf level is the
+last clock cell before the sinks, which is either a leaf buffer or a clock
+gate that drives registers directly. Only leaf nets use met1 to met3, at the
+default rule.
 
-As built, the flow does not follow this plan. The tree is the tool's, with
-the skew bounded at 0.40 ns, 0.12 ns at the sinks at the slow corner (0.20
-gave 177 ps at typical in sign-off, over its 150 ps), and its slew aim on
-its own nets loosened by a third, which gives fewer and larger stages. The
-trunk rule is put on every net above the leaves at global routing, but those
-nets are not held to met4 and met5, and much of their length is routed on
-met3 at the default width, so the trunk grade check fails. After routing,
-the ECO gives a copy of its driver to any trunk span to several loads whose
-extracted transition is over 0.38 ns, with half the loads. Trees built by script to the plan (a pre-placed trunk, H-trees of 4
-to 64 regional drivers with repeaters, a fishbone, gate copies, leaf buffers
-by script, delay cells to balance) did not come within the 4.5 ns cap once
-held to the rule: the H-tree levels took 1.5 to 1.9 ns against the 0.9 ns
-budgeted, and a clock gate 0.45 to 0.65 ns, with the rule's wire costing
-about 0.36 fF/um on met5 and 0.16 fF/um on met4. The best of those, routed,
-had 5.24 ns of insertion at ss; the tool's tree held to met4 and met5 had
-4.63 ns and 0.72 ns of skew, with 888 wires still off the rule, most of them
-pin access (runs/13_clock_trunk_trials.rst). Meeting both
-the cap and the rule needs a change in the plan, such as a clock pin nearer
-the centre of the sinks or a cap that allows for the rule's wire.
+First plan and what it cost
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first plan was a pre-placed trunk and a square H-tree to sixteen
+regional drivers, with the clock gates one level above the leaf buffers,
+budgeted at 3.4 ns in all. It does not hold on this kit with the rule's wire. In run H the
+tool's tree met the cap (3.88 ns, 0.41 ns of skew at ss) only with about
+57 mm of its trunk on met1 to met3 at the default width. Held to met4 and
+met5, the same tree gave 4.63 ns and 0.72 ns, and the trees built by script
+gave 4.73 to 5.7 ns (run record "Clock-trunk trials", section Trials). In
+those trees the H-tree levels took 1.5 to 1.9 ns against 0.9 ns planned, a
+tap cell drove up to 15 loads on rule wire, and registers sat one to three
+cell levels under a clock gate or a group buffer of 256, so the bottom of the
+tree varied from 1.0 to 2.0 ns.
+
+The costs measured in the trials, at ss with the derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cost
+   * - rule wire on met5 (3.2 um wide)
+     - 0.36 fF/um
+   * - rule wire on met4
+     - 0.16 fF/um
+   * - clkinv_16
+     - about 0.9 ns per pF of load
+   * - a stage of 600 um of met5 rule wire
+     - 0.27 ns
+   * - port and first inverter
+     - 0.53 ns
+   * - pin to the centre of the sinks at (1257, 910) um
+     - 1.6 ns
+
+The pin, the cap and the rule are kept, and the tree is redesigned.
+
+Structure
+~~~~~~~~~
+
+Every stage on rule wire is driven by a clkbuf_16 or clkinv_16 and loaded
+with at most about 0.25 pF, which keeps it near the 0.27 ns measured above.
+With the input of the next clkinv_16 (0.04 pF at ss), that load is reached
+by 600 um of met5 rule wire (0.22 pF) or by 1,200 um of met4 rule wire
+(0.19 pF). Where a branch point feeds two long branches, each branch gets its
+own driver beside the branch point.
+
+- The trunk runs from the pin to the centre of the register band, on met4
+  north to south and met5 east to west. At its end it splits north and
+  south, so that no branch doubles back in y.
+- The distribution follows the band's long axis. The band is about
+  2.7 x 1.0 mm, and a binary tree along it, in which every branch point
+  drives exactly two children, replaces the square H-tree and reaches 16 to
+  32 regional drivers.
+- Below each regional driver there are exactly two cell levels, an
+  intermediate buffer level and the leaf level. Every register therefore has
+  the same number of cells under its regional driver.
+- Gated registers hang on a clock gate that drives them directly with at
+  most about 45 fF of pins and wire (8 to 10 sdfrtp registers), because
+  sdlclkp_4 meets 150 ps at the typical corner only up to about 47 fF.
+  Otherwise the gate drives a leaf buffer abutted to it, which keeps the net
+  between them within the 2 um of pin access. Placement clones the gates to
+  get there. Gates may instead be instantiated per register group in the
+  RTL, if the trunk check and the clock reports give the reason.
+- Ungated registers get leaf buffers of at most about 24 sinks within about
+  60 um, sized for the same 150 ps. SRAM clock pins get their own leaf
+  buffers, and they and the port registers are balanced to the mean arrival.
+- Gated and ungated leaves hang under separate intermediate buffers, so that
+  balancing can set them against each other.
+- Every cell with any pin on a rule net is padded and legalized where a met4
+  track free of power straps, at the rule's spacing, lies within 2 um of that
+  pin. This covers inputs as well as outputs: trunk cells, regional and
+  intermediate drivers, gate copies and leaf buffers.
+- Balancing adds delay only at the inputs of early regional drivers or
+  intermediate buffers, never by slowing the latest branch. It is checked at
+  all three corners, because cell and wire delay do not scale alike.
+
+While the tree is built, its wires are estimated with the rule's resistance
+and capacitance. The clock nets are routed before the signal nets, with
+stacked vias at the pins, and the trunk check is run at that point, before
+the rest is routed in detail. The top of the tree (trunk, distribution and
+regional drivers) is placed by a flow script from the register positions.
+The tool may cluster and build the two levels below the regional drivers
+within the rules above.
+
+Budget
+~~~~~~
+
+The budget is taken from the kit's tables at the input transitions that the
+stages see, at ss with the derates, on the placement estimate. The first east
+branch is about 720 um long and needs a repeater. A full 0.25 pF stage fed by
+a 0.26 ns edge takes about 0.38 ns rather than 0.27 ns, so the long
+east-west spans are sized for sharp edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells and wire
+     - delay (ns)
+     - arrival (ns)
+   * - port and first cell
+     - met5 port net, clkinv_16 beside the pin
+     - 0.53
+     - 0.53
+   * - trunk to the band centre
+     - clkinv_16 or clkbuf_16 stages on met4 and met5 to (1257, 910) um
+     - 1.07
+     - 1.6
+   * - distribution
+     - binary tree along the band to the farthest region, with a repeater
+       on the first east branch
+     - about 1.5
+     - 3.1
+   * - regional driver
+     - 16 to 32 drivers, the last stage of the distribution
+     - in the distribution
+     - 3.1
+   * - intermediate
+     - one buffer level, gated and ungated leaves apart
+     - 0.25
+     - 3.35
+   * - leaf
+     - clock gate driving its registers, or leaf buffer
+     - 0.55
+     - 3.9
+   * - routing
+     - loss from the estimate to the routed tree in the trials
+     - about 0.5
+     - 4.4
+
+The margin to the 4.5 ns cap is therefore about 0.1 ns, and the first routed
+trial decides whether the plan holds. Routing the clock nets first is meant
+to keep the routed tree close to the estimate. The built tree and its
+figures, level by level, are recorded in the run records. Until a tree to
+this plan is built, the flow builds the tool's tree listed under the design
+review's changes after the review, and the trunk grade check fails on it.

@@ -4,8 +4,11 @@ QUABBIN-RXDSP design review
 The plan was reviewed before design work by readers who had no part in it
 and were given only the requirements and the plan. Each finding below came
 with a failing case, and the plan was fixed before the RTL was written. A
-second reading of the plan later added the cases marked SR. A row stays open
-until the test or run named in it passes.
+second reading of the plan later added the cases marked SR. The clock plan
+was revised after the first full pass, and a review of the revised plan added
+the cases marked CR, which refine DR-6. Their fixes are in the
+specification's clock tree section and not yet in the layout. A row stays
+open until the test or run named in it passes.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +81,8 @@ until the test or run named in it passes.
      - high
      - A pre-placed trunk and H-tree of large inverter pairs about every
        800 um on double-width met5, gates one level above the leaves, leaves
-       sized for 150 ps at typical, about 3.4 ns in all.
+       sized for 150 ps at typical, about 3.4 ns in all. Revised after the
+       first full pass and refined by rows CR-1 to CR-3.
      - own insertion and skew script at every corner after the clock tree
        and after routing; trunk grade check
      - partly: on run H's layout insertion and skew pass at every corner
@@ -189,6 +193,55 @@ until the test or run named in it passes.
      - specification and interface notes; bench run ``registers`` (write on
        the slide edge, offset and tap)
      - closed: passes in the simulator and in the sign-off bench
+   * - CR-1
+     - A clock gate that drives 16 registers breaks the 150 ps clock-pin
+       slew. sdlclkp_4 meets 150 ps at the typical corner only up to about
+       47 fF, and sixteen sdfrtp_1 clock pins (2.44 fF each) with 100 to
+       150 um of leaf wire load it with 56 to 64 fF. The transition is 0.175
+       to 0.20 ns at typical and 0.29 to 0.32 ns at ss, where the gate takes
+       0.60 to 0.64 ns. Leaves of unequal load under one intermediate buffer
+       also differ by about 0.3 ns, which balancing at the inputs of early
+       drivers cannot remove.
+     - high
+     - A gate drives at most about 45 fF (8 to 10 registers), or drives a
+       leaf buffer abutted to it. Gated and ungated leaves hang under
+       separate intermediate buffers.
+     - sign-off ``clocks`` check (150 ps at typical); ``make clock-tree`` at
+       every corner
+     - open
+   * - CR-2
+     - Pin access was planned only at the outputs of trunk cells. Every net
+       into a leaf is a trunk net and ends on the input pins of 330 to 650
+       gate copies and leaf buffers, which the tool places among the
+       registers with no free met4 track within 2 um. Trunk nets held to
+       met4 and met5 from global routing on still left 888 wires off the
+       rule in the tool's tree and 1,840 in the trial with 244 gate copies.
+     - high
+     - Every cell with any pin on a rule net is padded and legalized where a
+       met4 track free of power straps, at the rule's spacing, lies within
+       2 um of that pin. The clock nets are routed first with stacked vias,
+       and the trunk check runs at that point.
+     - ``make grade-trunk`` after clock routing and on the final layout, and
+       the sign-off faults that move a trunk run to met3 or narrow it, which
+       join sign-off once the check passes
+     - open
+   * - CR-3
+     - The revised budget does not close. A gated register near (2500, 600)
+       um is reached from the root at (1257, 910) um through six
+       distribution stages carrying about 1.0 pF in all. From the kit's
+       tables at the input transitions they really see, they take about
+       1.5 ns rather than 1.0 ns, and the gate 0.54 to 0.64 ns. The estimate
+       is then 3.7 to 4.1 ns, and 4.2 to 4.6 ns with the 0.5 ns that routing
+       added in the trials.
+     - high
+     - The budget is restated from the kit's tables, 3.9 ns on the estimate
+       with about 0.1 ns of margin after routing. The trunk splits north and
+       south at its end, long spans are sized for sharp edges, and the clock
+       nets are routed first so that the estimate holds. The cap is not
+       changed, and the first routed trial decides.
+     - ``make clock-tree`` at every corner on the routed layout; the run
+       record of each clock-tree attempt
+     - open
 
 Changes after the review
 ------------------------

@@ -56,6 +56,7 @@ set port_registers [concat \
     [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
     [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
 set srams [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"]
+set group_rows {}
 
 foreach clock {clk_sym clk_reg} {
     array unset arrival_of
@@ -71,21 +72,38 @@ foreach clock {clk_sym clk_reg} {
     }
     lassign [stats $arrivals] least most mean
     set port_spread 0.0
+    set port_arrivals {}
     foreach inst $port_registers {
         foreach pin [get_pins -quiet -of_objects $inst -filter "is_clock"] {
             if {[info exists arrival_of([get_full_name $pin])]} {
                 set port_spread [expr {max($port_spread, abs($arrival_of([get_full_name $pin]) - $mean))}]
+                lappend port_arrivals $arrival_of([get_full_name $pin])
             }
         }
     }
     set sram_spread 0.0
+    set sram_arrivals {}
     foreach pin [get_pins -quiet -of_objects $srams -filter "direction == input && name =~ clk*"] {
         if {[info exists arrival_of([get_full_name $pin])]} {
             set sram_spread [expr {max($sram_spread, abs($arrival_of([get_full_name $pin]) - $mean))}]
+            lappend sram_arrivals $arrival_of([get_full_name $pin])
         }
     }
     puts $out [format "%-8s %-10s %6d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" $clock $corner \
         [llength $arrivals] $least $most $mean [expr {$most - $least}] $slew $port_spread $sram_spread]
+    foreach group {ports srams} values [list $port_arrivals $sram_arrivals] {
+        if {[llength $values]} {
+            lappend group_rows [list $group $clock [llength $values] {*}[stats $values]]
+        }
+    }
+}
+puts $out ""
+
+# PORT REGISTERS AND SRAMS
+puts $out [format "%-8s %-8s %-10s %6s %9s %9s %9s" group clock corner pins "min ns" "max ns" "mean ns"]
+foreach row $group_rows {
+    lassign $row group clock count least most mean
+    puts $out [format "%-8s %-8s %-10s %6d %9.3f %9.3f %9.3f" $group $clock $corner $count $least $most $mean]
 }
 puts $out ""
 close $out

@@ -19,7 +19,7 @@ CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
 STAGE_COMMON := flow/settings.tcl flow/stage.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) $(GRADE_FILES)
 
 .PHONY: ci all grade synth floorplan macros taps pdn pins scan_swap place scan_stitch detail_place \
-        cts cts_repair shift_repair global_route detail_route fill eco final views clock-report check-routed signoff \
+        cts cts_repair shift_repair global_route detail_route fill eco final views handoff handoff-check clock-report check-routed signoff \
         check-floorplan early picture versions clean-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -96,7 +96,7 @@ STREAM_LEFS := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc
 STREAM_GDS := $(PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(sram).gds)
 
 $(eval $(call content_stamp,final,flow/final.tcl $(STAGE_COMMON) $(BUILD_DIR)/16_eco.odb))
-$(FINAL_DIR)/rxdsp.def $(FINAL_DIR)/rxdsp.v &: $(STAMP_DIR)/final.sum
+$(FINAL_DIR)/rxdsp.def $(FINAL_DIR)/rxdsp.v $(FINAL_DIR)/rxdsp_pg.v &: $(STAMP_DIR)/final.sum
 	$(call timed,final,$(call lay_out,flow/final.tcl))
 
 $(FINAL_DIR)/rxdsp.gds: $(FINAL_DIR)/rxdsp.def flow/stream.py
@@ -130,6 +130,86 @@ $(VIEWS_DIR)/sdc/rxdsp_grade.sdc: $(GRADE_DIR)/rxdsp_grade.sdc
 
 views: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/rxdsp_$(corner).lib $(VIEWS_DIR)/rxdsp_$(corner).spef) \
 	$(VIEWS_DIR)/rxdsp.lef $(VIEWS_DIR)/rxdsp.v $(VIEW_SDC)
+
+# HAND-OFF
+# The views, the final layout and netlists, the constraints of each mode and corner with every value
+# resolved, the pin table and the grade set-up, in one folder with a README.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+MODES := func shift
+HANDOFF_SDC := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/sdc/rxdsp_$(mode)_$(corner).sdc))
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,rxdsp.gds rxdsp.def rxdsp.lef rxdsp.v rxdsp_pg.v pins.rst grade/grade_setup.tcl) \
+	$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/lib/rxdsp_$(corner).lib $(HANDOFF_DIR)/spef/rxdsp_$(corner).spef) \
+	$(HANDOFF_SDC)
+
+# $(call copy_timed,NAME,FROM,TO)
+copy_timed = $(call timed,handoff_$(1),sh -c 'mkdir -p $(dir $(3)) && cp $(2) $(3).new && mv $(3).new $(3)')
+
+$(HANDOFF_DIR)/rxdsp.gds: $(FINAL_DIR)/rxdsp.gds
+	$(call copy_timed,gds,$<,$@)
+$(HANDOFF_DIR)/rxdsp.def: $(FINAL_DIR)/rxdsp.def
+	$(call copy_timed,def,$<,$@)
+$(HANDOFF_DIR)/rxdsp.v: $(FINAL_DIR)/rxdsp.v
+	$(call copy_timed,netlist,$<,$@)
+$(HANDOFF_DIR)/rxdsp_pg.v: $(FINAL_DIR)/rxdsp_pg.v
+	$(call copy_timed,netlist_pg,$<,$@)
+$(HANDOFF_DIR)/lib/rxdsp_%.lib: $(VIEWS_DIR)/rxdsp_%.lib
+	$(call copy_timed,lib_$*,$<,$@)
+$(HANDOFF_DIR)/spef/rxdsp_%.spef: $(VIEWS_DIR)/rxdsp_%.spef
+	$(call copy_timed,spef_$*,$<,$@)
+$(HANDOFF_DIR)/grade/grade_setup.tcl: flow/grade_setup.tcl
+	$(call copy_timed,grade_setup,$<,$@)
+
+# The abstract must carry every pin of the DEF as placed, both supplies and an obstruction on each
+# routing layer.
+$(HANDOFF_DIR)/rxdsp.lef: $(VIEWS_DIR)/rxdsp.lef $(FINAL_DIR)/rxdsp.def flow/check_handoff.py flow/pin_table.py
+	python3 flow/check_handoff.py lef $< $(FINAL_DIR)/rxdsp.def
+	$(call copy_timed,lef,$<,$@)
+
+$(HANDOFF_DIR)/pins.rst: $(FINAL_DIR)/rxdsp.def flow/pin_table.py
+	@mkdir -p $(@D)
+	python3 flow/pin_table.py $< > $@.new && mv $@.new $@
+
+define handoff_sdc
+$(HANDOFF_DIR)/sdc/rxdsp_$(1)_$(2).sdc: $(BUILD_DIR)/16_eco.odb $(VIEWS_DIR)/rxdsp_$(2).spef flow/handoff_sdc.tcl \
+		flow/check_handoff.py $(CONSTRAINTS) $(GRADE_FILES)
+	@mkdir -p $$(@D)
+	$$(call timed,handoff_sdc_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$$@.new $$(call lay_out,flow/handoff_sdc.tcl))
+	python3 flow/check_handoff.py sdc $$@.new
+	mv $$@.new $$@
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+$(HANDOFF_DIR)/README: $(HANDOFF_FILES) flow/handoff_readme.py
+	$(call timed,handoff_readme,python3 flow/handoff_readme.py $(HANDOFF_DIR) $(BUILD_DIR)/16_eco.odb)
+
+handoff: $(HANDOFF_DIR)/README
+
+# Every view read back in a session of its own, the netlists and constraints on the kit's Liberty alone.
+# $(call read_back,NAME,ENVIRONMENT)
+define read_back
+log=$(LOG_DIR)/handoff_check_$(1).log; \
+	if $(2) $(call analyze,flow/handoff_check.tcl) > $$log 2>&1 && grep -q '^PASS' $$log; then \
+		grep -Ev '$(tool_chatter)' $$log; \
+	else \
+		grep -Ev '$(tool_chatter)' $$log | tail -20; echo "handoff_check_$(1): FAILED, log in $$log"; status=1; \
+	fi
+endef
+
+handoff-check: handoff
+	@mkdir -p $(LOG_DIR); status=0; \
+	$(call read_back,lef,CHECK_VIEW=lef CHECK_FILE=$(HANDOFF_DIR)/rxdsp.lef); \
+	for corner in $(CORNERS); do \
+		$(call read_back,lib_$$corner,CHECK_VIEW=lib CHECK_FILE=$(HANDOFF_DIR)/lib/rxdsp_$$corner.lib); \
+	done; \
+	for netlist in rxdsp rxdsp_pg; do \
+		$(call read_back,$$netlist,CHECK_VIEW=netlist CHECK_FILE=$(HANDOFF_DIR)/$$netlist.v \
+			CHECK_NETLIST=$(HANDOFF_DIR)/$$netlist.v CHECK_CORNER=$(firstword $(CORNERS))); \
+	done; \
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+		$(call read_back,sdc_$${mode}_$$corner,CHECK_VIEW=sdc CHECK_FILE=$(HANDOFF_DIR)/sdc/rxdsp_$${mode}_$$corner.sdc \
+			CHECK_NETLIST=$(HANDOFF_DIR)/rxdsp.v CHECK_CORNER=$$corner); \
+	done; done; \
+	exit $$status
 
 # CLOCK REPORTS
 # Insertion, skew, clock slew and the spread of SRAM and port registers about the mean arrival, at

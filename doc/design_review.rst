@@ -87,8 +87,9 @@ open until the test or run named in it passes.
        and after routing; trunk grade check
      - partly: on run H's layout insertion and skew pass at every corner
        (3.88 ns and 0.41 ns at ss by the own check) and sign-off's 150 ps at
-       typical passes (clocks 16 of 16); the planned trunk is not built and
-       the trunk rule fails (runs 13 and 14)
+       typical passes (clocks 16 of 16); the trunk rule fails. The revised
+       tree is built by flow/cts_designed.tcl and misses the cap when held to
+       the rule (runs 13, 14 and 17); no run closes it
    * - DR-7
      - After a symbol-domain reset the history and delay SRAMs hold old
        words that feed the LMS, an offset near 4096 reads words already
@@ -208,7 +209,10 @@ open until the test or run named in it passes.
        separate intermediate buffers.
      - sign-off ``clocks`` check (150 ps at typical); ``make clock-tree`` at
        every corner
-     - open
+     - open: the designed tree's gate copies drive at most 8 registers
+       (0.027 to 0.05 pF, 0.16 to 0.25 ns of transition at ss), but no
+       designed-tree layout has been through sign-off; the released tool's
+       tree passes sign-off's 150 ps at typical (runs/17)
    * - CR-2
      - Pin access was planned only at the outputs of trunk cells. Every net
        into a leaf is a trunk net and ends on the input pins of 330 to 650
@@ -224,7 +228,10 @@ open until the test or run named in it passes.
      - ``make grade-trunk`` after clock routing and on the final layout, and
        the sign-off faults that move a trunk run to met3 or narrow it, which
        join sign-off once the check passes
-     - open
+     - open: with every tree cell held clear of the straps, the trunk held to
+       met4 and met5 and routed first, 351 to 706 wires stay off the rule,
+       mostly met4 and met5 at the default width near the pins of
+       intermediate buffers and gate copies (runs/17, A4 to B6)
    * - CR-3
      - The revised budget does not close. A gated register near (2500, 600)
        um is reached from the root at (1257, 910) um through six
@@ -241,7 +248,9 @@ open until the test or run named in it passes.
        changed, and the first routed trial decides.
      - ``make clock-tree`` at every corner on the routed layout; the run
        record of each clock-tree attempt
-     - open
+     - fails: the best routed designed tree reads 4.568 ns and a skew of
+       0.615 ns at ss (A4); held to the rule the stages cost 0.67 ns more than
+       free (runs/17)
 
 Changes after the review
 ------------------------

@@ -832,7 +832,14 @@ east-west spans are sized for sharp edges.
 
 The margin to the 4.5 ns cap is therefore about 0.1 ns, and the first routed
 trial decides whether the plan holds. Routing the clock nets first is meant
-to keep the routed tree close to the estimate. The built tree and its
-figures, level by level, are recorded in the run records. Until a tree to
-this plan is built, the flow builds the tool's tree listed under the design
-review's changes after the review, and the trunk grade check fails on it.
+to keep the routed tree close to the estimate.
+
+The tree is built by flow/cts_designed.tcl (``set clock_tree designed`` in
+the settings). Routed with the rule held, it reaches the branch point at
+1.69 ns and the regional drivers at 3.1 to 3.5 ns, and its best trial reads
+4.568 ns of insertion and 0.615 ns of skew at ss, against 3.9 ns on the
+estimate. Holding the rule costs 0.67 ns against the same tree routed
+freely, more than the 0.5 ns allowed, and the regional nets carry 0.3 to
+0.6 pF rather than 0.25 pF. The level-by-level paths of every trial are in
+runs/17. The released flow therefore builds the tool's tree, which meets
+the cap and the skew, and the trunk grade check fails on it.

@@ -249,16 +249,22 @@ foreach sram $srams {
 
 # INTERMEDIATE LEVEL
 # Gated and free leaves of a region hang under intermediate buffers of their own kind.
+# The intermediate buffers are drawn towards the region's centre line in x, which keeps the
+# regional net mostly on met4, the cheaper of the two rule layers.
 proc region {net items label inversions} {
-    global clock_trunk_buffer clock_trunk_inverter middle_leaves gate_middle_leaves middle_span
+    global clock_trunk_buffer clock_trunk_inverter middle_leaves gate_middle_leaves middle_span gate_middle_span
+    global middle_pull
     set cell [expr {$inversions % 2 ? $clock_trunk_inverter : $clock_trunk_buffer}]
+    set center_x [lindex [center $items] 0]
     foreach kind {gated free} {
         set members [lsearch -all -inline -index 3 $items $kind]
         if {![llength $members]} continue
         set index 0
         set most [expr {$kind eq "gated" ? $gate_middle_leaves : $middle_leaves}]
-        foreach group [cluster $members $most $middle_span] {
+        set reach [expr {$kind eq "gated" ? $gate_middle_span : $middle_span}]
+        foreach group [cluster $members $most $reach] {
             lassign [center $group] x y
+            set x [expr {$center_x + ($x - $center_x) * $middle_pull}]
             lassign [new_cell $cell clock_${label}_${kind}$index $x $y] middle output
             [input_of $middle] connect $net
             foreach item $group {

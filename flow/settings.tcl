@@ -74,7 +74,7 @@ set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_leaf_master sky130_fd_sc_hd__clkbuf_16
-set clock_sram_leaf_master sky130_fd_sc_hd__clkdlybuf4s25_2
+set clock_sram_leaf_master sky130_fd_sc_hd__clkdlybuf4s15_2
 set clock_stage_load 0.25           ;# pF of rule wire and pins on one stage
 set rule_h_capacitance 0.36e-3      ;# pF/um, met5 at 3.2 um
 set rule_v_capacitance 0.16e-3      ;# pF/um, met4 at 0.6 um
@@ -89,6 +89,8 @@ set gate_middle_leaves 4
 set middle_inverts 0                 ;# buffers at the intermediate level: an inverter's input loads the regional net fivefold
 set root_inverts 1                   ;# an inverter at the pin: faster than a buffer despite its load on the port
 set middle_span 160.0
+set gate_middle_span 100.0
+set middle_pull 0.3                 ;# share of its offset from the region's centre line that an intermediate keeps
 set region_levels 4                 ;# below the north-south split: 32 regional drivers
 set trunk_inset 12.0
 set tree_padding 2                  ;# sites

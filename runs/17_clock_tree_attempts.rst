@@ -11,8 +11,8 @@ flow/clock_paths.tcl on the ECO stage's extraction of each corner, and from
 checks/grade_trunk.tcl on the ECO stage's database.
 
 The designed tree is flow/cts_designed.tcl with the settings of its section in
-flow/settings.tcl (commit bca19b7 holds those of attempt A7); `set clock_tree
-designed` selects it. The script:
+flow/settings.tcl (the committed ones are those of attempt A8); ``set
+clock_tree designed`` selects it. The script:
 
 - copies each clock gate (sdlclkp_4) so that every copy drives a group of at most
   8 registers within 60 um directly,
@@ -103,6 +103,14 @@ Results
      - 0.306, 0.194
      - 366
      - -0.041
+   * - A8
+     - A7 with intermediates drawn to the region's centre line (0.3 of their
+       offset kept), gated intermediates within 100 um, SRAM delay leaves of
+       clkdlybuf4s15_2
+     - 4.584 / 3.946 / 0.638
+     - 0.283, 0.178
+     - 660
+     - +0.036
    * - T1
      - the tool's tree priced with the rule's wire, gate copies allowed, held
        (flow/cts_tool_rule.tcl)
@@ -111,8 +119,8 @@ Results
      - 1135
      - -0.871
 
-Only A7 (the committed settings with `set clock_tree designed`) and T1 are rebuilt
-exactly by the committed scripts. The others were built with earlier states of
+Only A8 (the committed settings with ``set clock_tree designed``) and T1 are
+rebuilt exactly by the committed scripts. The others were built with earlier states of
 flow/cts_designed.tcl and its settings, which differ where the table says, and
 before A5 also in the SRAM leaves (the pins on the core edge had their leaves placed
 on the far side of the macro). Run H, the tool's tree of the released flow, read 3.882 ns and

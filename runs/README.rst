@@ -178,3 +178,11 @@ route's, DRC the router's count at the end of detailed route.
      - 0
      - 0
      - 2.95 mm2, 63%
+   * - `16 <16_added_cells.rst>`_ (run H)
+     - record of the added cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

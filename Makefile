@@ -15,8 +15,9 @@ SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 GRADE_FILES := $(GRADE_DIR)/rxdsp_grade.sdc $(GRADE_DIR)/clock_ndr.tcl \
 	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(GRADE_DIR)/lib/sky130_fd_sc_hd__$(corner).lib) \
 	$(foreach sram,$(SRAMS),$(GRADE_DIR)/lib/$(sram)_TT_1p8V_25C.lib $(GRADE_DIR)/lef/$(sram).lef)
+FLOW_LIBS := $(foreach sram,$(SRAMS),$(GRADE_DIR)/flow_lib/$(sram)_TT_1p8V_25C.lib)
 CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
-STAGE_COMMON := flow/settings.tcl flow/stage.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) $(GRADE_FILES)
+STAGE_COMMON := flow/settings.tcl flow/stage.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) $(GRADE_FILES) $(FLOW_LIBS)
 
 .PHONY: ci all grade synth floorplan macros taps pdn pins scan_swap place scan_stitch detail_place \
         cts cts_repair shift_repair global_route detail_route fill eco final views clock-report check-routed signoff \
@@ -55,10 +56,20 @@ $(eval $(call content_stamp,grade,flow/grade_setup.tcl $(KIT)/sky130_fd_sc_hd/li
 $(GRADE_FILES) &: $(STAMP_DIR)/grade.sum
 	@mkdir -p $(BUILD_DIR)
 	$(call timed,grade,tclsh flow/grade_setup.tcl $(GRADE_DIR))
-grade: $(GRADE_FILES)
+
+# The grade's SRAM Liberty keeps the kit's 0.04 ns limit on address and mask pins, which no buffer
+# meets at ss. Synthesis and layout read this copy, in which those pins take the grade's data limit,
+# as sign-off's macro-pin exception holds them, so that repair does not chase the kit's limit. A kit
+# without that limit stops the rule.
+$(GRADE_DIR)/flow_lib/%.lib: $(GRADE_DIR)/lib/%.lib $(GRADE_DIR)/rxdsp_grade.sdc
+	@mkdir -p $(@D)
+	@limit=$$(awk '$$1 == "set_max_transition" && $$3 == "[current_design]" { print $$2 }' $(GRADE_DIR)/rxdsp_grade.sdc); \
+	test -n "$$limit" && grep -Eq 'max_transition\s*:\s*0\.04\s*;' $< && \
+	sed -E "s/(max_transition\s*:\s*)0\.04\s*;/\1$$limit ;/" $< > $@
+grade: $(GRADE_FILES) $(FLOW_LIBS)
 
 # SYNTHESIS
-$(eval $(call content_stamp,synth,tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS) $(GRADE_FILES)))
+$(eval $(call content_stamp,synth,tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS) $(GRADE_FILES) $(FLOW_LIBS)))
 $(BUILD_DIR)/synth/rxdsp.v: $(STAMP_DIR)/synth.sum
 	$(call timed,synth,$(call synthesize,$@,$(BUILD_DIR)/synth,$(RTL_FILES)))
 synth: $(BUILD_DIR)/synth/rxdsp.v

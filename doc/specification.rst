@@ -542,9 +542,10 @@ The SRAMs capture their inputs at the rising edge and give read data after
 the falling edge, so logic fed from ``dout`` has half a cycle. The kit has
 typical-corner Liberty only. Their timing is derated by 10% at every corner
 (with the aging factor at the slow corner, below), and every figure that
-rests on it is an estimate. The kit's 0.04 ns slew limit on their address and
-mask pins cannot be met by any cell and is listed as a macro-pin exception
-with that reason.
+rests on it is an estimate. The kit limits the transition at their address
+and mask pins to 0.04 ns, the end of its characterized tables. No buffer meets
+that limit at ss, so the block holds these pins to its data limit of 0.75 ns,
+and sign-off lists them as a macro-pin exception (Grade set-up, below).
 
 Grade set-up
 ------------
@@ -558,13 +559,67 @@ kit at build time, into build/grade/. It only tightens the kit.
   and 1.10 late and 0.90 early elsewhere. An instance derate replaces the
   design's, so the SRAMs carry the aging factor themselves.
 - ``set_max_transition`` 0.75 ns on the design and 0.40 ns on clock paths.
-- Run-time copies of the kit's Liberty with those transition limits.
+- Run-time copies of the kit's Liberty with those transition limits where
+  the kit's are looser. The SRAM copies keep the kit's 0.04 ns on the
+  address and mask pins.
 - The clock-trunk non-default rule: double width and double spacing on met4
   and met5.
 
-Two of the project's own checks read the routed layout: the worst transition per net
-class at each corner, and every clock-trunk wire on met4 or met5 at double
-width.
+Synthesis and layout read a copy of their own of the SRAM Liberty, which a
+rule of the Makefile makes from the grade's. In it the address and mask pins
+take the data limit of 0.75 ns, the limit that sign-off's macro-pin
+exception holds them to. Without it, repair would buffer every address and
+mask net towards a limit that no buffer reaches at ss.
+
+Two of the project's own checks read the routed layout: the worst
+transition per net class at each corner, and every clock-trunk wire on met4
+or met5 at double width.
+
+SRAM address pins
+~~~~~~~~~~~~~~~~~
+
+The table gives the slower edge that the kit's strongest buffers and
+inverters give into one SRAM address pin, from the cells' own Liberty
+tables. The load is the pin's 6.89 fF and 10 um of met2 (1.4 fF). The input
+transition is 0.01 ns, the smallest of the tables, or 0.10 ns. The figures
+come from flow/sram_slew.py, and both SRAMs give the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - buf_16
+     - clkbuf_16
+     - inv_16
+     - clkinv_16
+   * - ss_100C_1v60
+     - 0.048 / 0.048 ns
+     - 0.053 / 0.053 ns
+     - 0.032 / 0.038 ns
+     - 0.025 / 0.033 ns
+   * - tt_025C_1v80
+     - 0.031 / 0.031 ns
+     - 0.032 / 0.032 ns
+     - 0.021 / 0.033 ns
+     - 0.016 / 0.030 ns
+   * - ff_n40C_1v95
+     - 0.024 / 0.025 ns
+     - 0.024 / 0.025 ns
+     - 0.016 / 0.029 ns
+     - 0.013 / 0.026 ns
+
+At ss no buffer meets 0.04 ns, whatever its input, because its own output
+stage sets the edge. A 16x inverter meets it at ss only beside the pin and
+with an input transition of about 0.1 ns or less, which takes a driver of
+two stages at each of the 184 address and mask pins of the nine SRAMs. The
+claim of the sign-off exception that no cell meets the limit therefore holds
+for buffers at ss, not for every cell. At tt and ff the strongest buffers
+meet it.
+
+The limit is also the end of the SRAM's characterized range (0.00125 to
+0.04 ns), and its setup and hold values are the same over the whole table,
+so timing beyond it takes those values. On run H's layout, 74 of the 184
+pins are over 0.04 ns at ss by sign-off's extraction, the worst at 0.378 ns.
 
 Floorplan
 ---------

@@ -54,12 +54,11 @@ foreach corner $corners {
 }
 
 # SRAM LIBERTY AND LEF
-# The kit's 0.04 ns limit on address and mask pins is met by no driver, so it is raised to the design
-# limit here and listed as a macro-pin exception in the sign-off set-up.
+# The kit's 0.04 ns limit on address and mask pins stays. Synthesis and layout read a copy of their
+# own with that limit raised, made by a rule of the Makefile.
 foreach sram $srams {
     set name ${sram}_TT_1p8V_25C.lib
     set text [read_file $pdk/sky130_sram_macros/lib/$name]
-    regsub -all {max_transition(\s*):(\s*)0\.04\s*;} $text "max_transition\\1:\\2$max_transition ;" text
     write_file $output/lib/$name [clamp_transitions $text $max_transition]
 
     set text [read_file $pdk/sky130_sram_macros/lef/$sram.lef]

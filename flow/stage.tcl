@@ -19,7 +19,7 @@ proc read_stage_liberty {{corner_list {}}} {
     if {![llength $corner_list]} {
         read_liberty $grade_dir/lib/sky130_fd_sc_hd__$slow_corner.lib
         foreach master $sram_masters {
-            read_liberty $grade_dir/lib/${master}_TT_1p8V_25C.lib
+            read_liberty $grade_dir/flow_lib/${master}_TT_1p8V_25C.lib
         }
         return
     }
@@ -27,7 +27,7 @@ proc read_stage_liberty {{corner_list {}}} {
     foreach corner $corner_list {
         read_liberty -corner $corner $grade_dir/lib/sky130_fd_sc_hd__$corner.lib
         foreach master $sram_masters {
-            read_liberty -corner $corner $grade_dir/lib/${master}_TT_1p8V_25C.lib
+            read_liberty -corner $corner $grade_dir/flow_lib/${master}_TT_1p8V_25C.lib
         }
     }
 }

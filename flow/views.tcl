@@ -10,7 +10,7 @@ file mkdir $views_dir
 
 read_liberty $grade_dir/lib/sky130_fd_sc_hd__$corner.lib
 foreach master $sram_masters {
-    read_liberty $grade_dir/lib/${master}_TT_1p8V_25C.lib
+    read_liberty $grade_dir/flow_lib/${master}_TT_1p8V_25C.lib
 }
 read_db $build_dir/16_eco.odb
 

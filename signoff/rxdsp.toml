@@ -74,7 +74,7 @@ output_ns = [0.0, 18.0]
 # SRAM PINS
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the kit's 0.04 ns slew limit on SRAM address and mask pins is met by no cell; these pins are held to the design's 0.75 ns"
+reason = "the kit's 0.04 ns slew limit on SRAM address and mask pins, the end of the macro's characterized tables, is met at ss by no buffer, and only by a 16x inverter beside the pin with an input edge of 0.1 ns or less; these pins are held to the design's 0.75 ns"
 
 # CROSSINGS
 [[crossing]]

@@ -562,6 +562,7 @@ kit at build time, into build/grade/. It only tightens the kit.
 - Run-time copies of the kit's Liberty with those transition limits where
   the kit's are looser. The SRAM copies keep the kit's 0.04 ns on the
   address and mask pins.
+- Copies of the SRAM LEF with a gate area of 0.06 um2 on every input pin.
 - The clock-trunk non-default rule: double width and double spacing on met4
   and met5.
 
@@ -620,6 +621,39 @@ The limit is also the end of the SRAM's characterized range (0.00125 to
 0.04 ns), and its setup and hold values are the same over the whole table,
 so timing beyond it takes those values. On run H's layout, 74 of the 184
 pins are over 0.04 ns at ss by sign-off's extraction, the worst at 0.378 ns.
+
+SRAM input gate area
+~~~~~~~~~~~~~~~~~~~~
+
+The kit's SRAM LEF gives no gate area on any pin, so an antenna check would
+count no gate at an SRAM input and pass the wire to it. The grade's LEF
+copies give each input pin 0.06 um2. The value has no source in the kit. The
+kit's transistor netlist of each SRAM shows what lies behind its inputs, and
+flow/sram_gate_area.py follows every input pin through the hierarchy to the
+transistor gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - behind the pin
+     - gate area
+   * - ``din0``, ``addr0``, ``addr1``, ``wmask0``, ``csb0``, ``csb1``,
+       ``web0``
+     - the D input of an input flop, an nfet of 1 x 0.15 um and a pfet of
+       3 x 0.15 um
+     - 0.600 um2
+   * - ``clk0``, ``clk1``
+     - the first stage of the clock buffer in the control logic
+     - 0.222 um2
+
+Both SRAMs give the same values. The 0.06 um2 is 27% of the least of them
+and 10% of the value at the data and address pins, so the antenna ratios
+computed on nets into SRAM inputs are 3.7 to 10 times the real ones, and
+the repair on those nets errs on the safe side. For scale, the smallest
+input of the cell library has 0.126 um2. The check cannot see the SRAM's
+own metal between its pin and the gate, because the kit's LEF gives no
+partial metal area, so that part rests on the macro's own design.
 
 Floorplan
 ---------

@@ -6,7 +6,7 @@ set aging 1.08
 set sram_ocv 1.10
 set max_transition 0.75
 set clock_transition 0.40
-set sram_gate_area 0.06
+set sram_gate_area 0.06                ;# under 0.222 um2, the least gate area behind an SRAM input
 set slow_corner ss_100C_1v60
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set srams {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8}

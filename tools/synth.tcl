@@ -16,8 +16,8 @@ set dont_use {
     sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfsbp_* sky130_fd_sc_hd__dfxbp_*
 }
 read_liberty -dont_use $dont_use $grade/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty $grade/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
-read_liberty $grade/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+read_liberty $grade/flow_lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+read_liberty $grade/flow_lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
 read_lef $grade/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef

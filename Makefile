@@ -98,7 +98,7 @@ $(eval $(call stage,shift_repair,12_shift_repair,flow/shift_repair.tcl,$(BUILD_D
 $(eval $(call stage,global_route,13_global_route,flow/global_route.tcl,$(BUILD_DIR)/12_shift_repair.odb))
 $(eval $(call stage,detail_route,14_route,flow/detail_route.tcl,$(BUILD_DIR)/13_global_route.odb))
 $(eval $(call stage,fill,15_fill,flow/fill.tcl,$(BUILD_DIR)/14_route.odb))
-$(eval $(call stage,eco,16_eco,flow/eco.tcl,$(BUILD_DIR)/15_fill.odb))
+$(eval $(call stage,eco,16_eco,flow/eco.tcl,$(BUILD_DIR)/15_fill.odb flow/extract.tcl))
 
 # FINAL OUTPUTS
 FINAL_DIR := $(BUILD_DIR)/final

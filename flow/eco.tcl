@@ -8,30 +8,30 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -righ
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
 
 # PARASITICS
-# Sign-off's own extraction of the last final layout is read where it is newer than this stage's
-# database; an ECO changes few nets, and a net that the file lacks keeps its estimate. Otherwise
-# each corner is extracted here with the kit's rules.
+# Each corner is extracted by OpenROAD from a DEF of the layout, as sign-off extracts it, with the kit's
+# rules and contact resistance, three corners at a time. The layout tool's own extraction reads about
+# 10% more wire capacitance from the same rules and no via resistance, and on run H's layout gave setup
+# 0.20 ns below sign-off's.
 set spef_dir $build_dir/eco/spef
 file mkdir $spef_dir
-foreach corner $corners {
-    set newest [file mtime $build_dir/15_fill.odb]
-    foreach run $signoff_runs {
-        set candidate $run/parasitics/$corner.spef
-        if {[file exists $candidate] && [file mtime $candidate] > $newest} {
-            set newest [file mtime $candidate]
-            set spef($corner) $candidate
-        }
+proc read_extraction {} {
+    global build_dir spef_dir corners
+    write_def $spef_dir/layout.def
+    set jobs {}
+    foreach corner $corners {
+        set command [list env -u LAYOUT_HOOKS EXTRACT_DEF=$spef_dir/layout.def EXTRACT_CORNER=$corner \
+            EXTRACT_SPEF=$spef_dir/$corner.spef openroad -threads 1 -no_splash -exit flow/extract.tcl]
+        lappend jobs [open "|$command >& $build_dir/logs/eco_extract_$corner.log" r]
     }
-    if {[info exists spef($corner)]} {
-        puts "$corner: sign-off parasitics from $spef($corner)"
-    } else {
-        extract_corner $corner $spef_dir/$corner.spef
-        set spef($corner) $spef_dir/$corner.spef
+    foreach job $jobs {
+        close $job
     }
+    foreach corner $corners {
+        read_spef -corner $corner $spef_dir/$corner.spef
+    }
+    file delete $spef_dir/layout.def
 }
-foreach corner $corners {
-    read_spef -corner $corner $spef($corner)
-}
+read_extraction
 
 proc eco_report {} {
     report_worst_slack -max -digits 3
@@ -153,19 +153,8 @@ if {$setup_slack < $setup_margin || $hold_slack < 0 || $limits > 0 || [llength $
     filler_placement $fill_masters
     global_connect
 
-    foreach corner $corners {
-        extract_corner $corner $spef_dir/$corner.spef
-    }
-    foreach corner $corners {
-        read_spef -corner $corner $spef_dir/$corner.spef
-    }
+    read_extraction
     eco_report
-} else {
-    foreach corner $corners {
-        if {$spef($corner) ne "$spef_dir/$corner.spef"} {
-            file copy -force $spef($corner) $spef_dir/$corner.spef
-        }
-    }
 }
 check_placement -verbose
 check_antennas

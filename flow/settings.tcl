@@ -69,7 +69,7 @@ set clock_leaf_layers met1-met3
 # TIMING REPAIR
 set setup_margin 0.05
 set hold_margin 0.05
-set eco_slew_margin 10               ;# percent, for the ECO: sign-off's extraction reads slews a little above the flow's
+set eco_slew_margin 10               ;# percent, on the ECO's slew repair
 
 # ROUTING
 set min_routing_layer met1
@@ -77,5 +77,4 @@ set max_routing_layer met5
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.20 met4 0.15 met5 0.10}
 set diode_master sky130_fd_sc_hd__diode_2
 set antenna_margin 15                ;# the router asks for 15 on nets into blocks (GRT-0243)
-set signoff_runs {build/signoff/rxdsp build/signoff/backend}
 set fill_masters {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -21,10 +21,16 @@ proc read_extraction {} {
     foreach corner $corners {
         set command [list env -u LAYOUT_HOOKS EXTRACT_DEF=$spef_dir/layout.def EXTRACT_CORNER=$corner \
             EXTRACT_SPEF=$spef_dir/$corner.spef openroad -threads 1 -no_splash -exit flow/extract.tcl]
-        lappend jobs [open "|$command >& $build_dir/logs/eco_extract_$corner.log" r]
+        lappend jobs [open "|$command >& $build_dir/logs/eco_extract_$corner.log" w]
     }
-    foreach job $jobs {
-        close $job
+    set failed {}
+    foreach corner $corners job $jobs {
+        if {[catch {close $job}]} {
+            lappend failed $corner
+        }
+    }
+    if {[llength $failed]} {
+        error "extraction failed at [join $failed {, }], see $build_dir/logs/eco_extract_*.log"
     }
     foreach corner $corners {
         read_spef -corner $corner $spef_dir/$corner.spef

@@ -68,8 +68,12 @@ close $channel
 result sdc $mode/unmatched [expr {$unmatched == 0}]
 
 # PARASITICS
-extract_corner $corner $build_dir/reports/ci_${stage}_$corner.spef
-read_spef $build_dir/reports/ci_${stage}_$corner.spef
+# The routed layout is timed on the ECO's extraction of it, which OpenROAD makes as sign-off does. The
+# layout tool's own extraction reads setup about 0.2 ns below sign-off's.
+if {$stage ne "16_eco"} {
+    error "only the ECO's layout has an extraction to check against, not $stage"
+}
+read_spef $build_dir/eco/spef/$corner.spef
 
 # UNCONSTRAINED ENDPOINTS
 set unconstrained_file $build_dir/reports/ci_${stage}_${mode}_${corner}_unconstrained.txt

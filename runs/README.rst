@@ -4,7 +4,9 @@ Runs
 One line for each flow run that decided something; the notes beside it give
 cause, fix and figures. Setup is the worst slack at ss_100C_1v60 with the
 grade derates, hold the worst over all three corners, both on the flow's own
-extraction with the kit's rules after the ECO stage. Overflow is global
+extraction with the kit's rules after the ECO stage. Up to run H that was the
+layout tool's extraction, which reads setup about 0.2 ns below sign-off's;
+from record 15 on it is OpenROAD's, as sign-off's. Overflow is global
 route's, DRC the router's count at the end of detailed route.
 
 .. list-table::
@@ -178,6 +180,14 @@ route's, DRC the router's count at the end of detailed route.
      - 0
      - 0
      - 2.95 mm2, 63%
+   * - `15 <15_timing_correlation.rst>`_ (092b0ac, work tree)
+     - ECO, partial sign-off
+     - +0.145
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 
    * - `16 <16_added_cells.rst>`_ (run H)
      - record of the added cells
      - 

@@ -74,13 +74,13 @@ functional mode, with the flow's timer unless it says otherwise.
    * - the flow's extraction with the kit's via resistance
      - +0.0010 ns
      - via resistance alone (it slows the paths by 0.003 ns)
-   * - the flow's extraction, its older engine versions (e6c046fa,
-       164eeb49, 79f63564), with via resistance
+   * - the flow's extraction by the layout tool's older engines, with via
+       resistance
      - +0.1050 ns
      - 
    * - the flow's extraction with OpenROAD's default options
        (``-cc_model 10 -context_depth 5 -coupling_threshold 0.1
-       -max_res 50``), or ``-exact``
+       -max_res 50``)
      - +0.0010 ns
      - extraction options
    * - OpenROAD's extraction by flow/extract.tcl
@@ -235,4 +235,4 @@ What was not checked
 - The hand-off views (SPEF and Liberty per corner) and the clock report
   still extract with the layout tool, whose setup reads about 0.2 ns low.
 - The cause of the layout tool's extra capacitance on short nets was not
-  found. Its older engine versions halve the gap but do not close it.
+  found. Its older engines halve the gap but do not close it.

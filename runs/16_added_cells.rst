@@ -172,8 +172,8 @@ Other classes
 - Scan: one lockup latch, eight scan input buffers, eight scan output
   buffers and the ``test_mode`` buffer, all from scan stitching.
 - Ties: 174 tie cells added at scan stitching, where the repair gave each
-  SRAM pin or register pin held constant its own tie (RSZ-9912), named after
-  its load. 171 of them sit on SRAM pins.
+  SRAM pin or register pin held constant its own tie, named after its
+  load. 171 of them sit on SRAM pins.
 - Port buffers: 37 input and 32 output buffers from ``buffer_ports``.
 - Antennas: 47 diodes and 42 repeaters or load cells, from the global route,
   detailed route and ECO stages.

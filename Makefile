@@ -120,9 +120,10 @@ $(FINAL_DIR)/rxdsp.png: $(FINAL_DIR)/rxdsp.def flow/picture.tcl
 
 final: $(FINAL_DIR)/rxdsp.def $(FINAL_DIR)/rxdsp.v $(FINAL_DIR)/rxdsp.gds $(FINAL_DIR)/rxdsp.png
 
-# The README's picture, about 720 pixels wide, is committed.
-doc/layout.png: $(FINAL_DIR)/rxdsp.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE=$@ PICTURE_RESOLUTION=3.9 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/readme_picture.log 2>&1
+# The README's picture, 720 pixels wide, is committed: the units' registers and the symbol clock
+# tree above its leaves.
+doc/layout.png: $(FINAL_DIR)/rxdsp.def flow/unit_picture.py
+	python3 flow/unit_picture.py $< $@ 720
 
 # HAND-OFF VIEWS
 # One session a corner: with several corners loaded, a timing view takes the slow clock-to-output at

@@ -344,7 +344,7 @@ below.
 
 .. list-table:: Late arrival (minimum / mean / maximum, ns) with the grade
    derates and a buf_4 driving the clock pin, from ``make clock-report``
-   on run H's routed database
+   on run I's routed database (commit d36b98a)
    :header-rows: 1
 
    * - clock
@@ -354,19 +354,19 @@ below.
      - all sinks
    * - ``clk_sym``
      - ss_100C_1v60
-     - 3.583 / 3.669 / 3.743
-     - 3.558 / 3.688 / 3.771
-     - 3.476 / 3.735 / 3.882
+     - 3.583 / 3.665 / 3.743
+     - 3.557 / 3.688 / 3.775
+     - 3.557 / 3.737 / 3.886
    * - ``clk_sym``
      - tt_025C_1v80
-     - 1.869 / 1.917 / 1.969
-     - 1.854 / 1.922 / 1.970
-     - 1.816 / 1.944 / 2.028
+     - 1.869 / 1.915 / 1.969
+     - 1.853 / 1.922 / 1.972
+     - 1.853 / 1.946 / 2.030
    * - ``clk_sym``
      - ff_n40C_1v95
-     - 1.267 / 1.298 / 1.331
-     - 1.255 / 1.297 / 1.329
-     - 1.228 / 1.314 / 1.368
+     - 1.267 / 1.297 / 1.331
+     - 1.255 / 1.296 / 1.330
+     - 1.255 / 1.315 / 1.369
    * - ``clk_reg``
      - ss_100C_1v60
      - 1.388 / 1.393 / 1.396

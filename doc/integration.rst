@@ -9,10 +9,11 @@ the folder that ``make handoff`` writes, build/rxdsp/handoff/. These notes
 give what the chip needs from the block and what the block needs from the
 chip.
 
-Every figure below is from run H, ``make signoff`` on a fresh clone of
+The figures below are from run H, ``make signoff`` on a fresh clone of
 commit 2421640 (runs record "Sign-off from a clean checkout"), and from the
-hand-off views written from run H's routed database. The closing run will
-replace them. Each table names its source.
+hand-off views written from run H's routed database, unless a table names
+run I (commit d36b98a), whose layout differs from run H's only in the ECO.
+Each table names its source.
 
 Hand-off set
 ------------

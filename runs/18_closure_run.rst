@@ -50,8 +50,18 @@ Own checks on the final layout
 The ECO stage reads setup +0.145 ns and hold +0.068 ns on its own
 extraction, which matches sign-off's setup within 0.005 ns (runs/15).
 
+LVS and rtl were then run alone on the rebuilt layout
+(``signoff run signoff/rxdsp.toml --only lvs,rtl``): LVS 11 of 11 and rtl 7
+of 7 passed, in 33 and 34 minutes.
+
+A CI rehearsal (.ci/run on a fresh clone of commit 236a3a3, empty HOME) ran
+to the end in about 27 minutes: the routed checks read 128 passed, 0
+failed, and scan shift, reset-X and both equivalence proofs passed.
+
 What is open
 ------------
+
+- DRC and the sign-off faults on this layout.
 
 - A whole sign-off run of this layout with ``--record``, and then
   ``signoff run signoff/rxdsp.toml --release``, each in a run of its own.

@@ -215,6 +215,8 @@ handoff-check: handoff
 	for corner in $(CORNERS); do \
 		$(call read_back,lib_$$corner,CHECK_VIEW=lib CHECK_FILE=$(HANDOFF_DIR)/lib/rxdsp_$$corner.lib); \
 	done; \
+	python3 flow/check_handoff.py lib $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(HANDOFF_DIR)/lib/rxdsp_$(corner).lib) \
+		|| { echo "handoff_check_lib_order: FAILED"; status=1; }; \
 	for netlist in rxdsp rxdsp_pg; do \
 		$(call read_back,$$netlist,CHECK_VIEW=netlist CHECK_FILE=$(HANDOFF_DIR)/$$netlist.v \
 			CHECK_NETLIST=$(HANDOFF_DIR)/$$netlist.v CHECK_CORNER=$(firstword $(CORNERS))); \

@@ -5,6 +5,7 @@ from pin_table import read_pins
 
 # Usage: python3 flow/check_handoff.py sdc SDC...
 #        python3 flow/check_handoff.py lef LEF DEF
+#        python3 flow/check_handoff.py lib SLOW.lib TYPICAL.lib FAST.lib
 ROUTING_LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 
 # What an SDC for the integrator must not hold: a file it reads, a variable of the environment,
@@ -114,13 +115,71 @@ def check_lef(lef_path, def_path):
     return 0
 
 
+# The clock-to-output arcs of the timing views, by pin and clock: the least value of each
+# cell_rise and cell_fall table under a rising_edge arc, over every such arc of the pin.
+def groups(text, keyword):
+    """The bodies of the groups that open with KEYWORD(...) {, braces matched."""
+    for start in re.finditer(keyword + r"\s*\(([^)]*)\)\s*\{", text):
+        depth, position = 1, start.end()
+        while depth:
+            brace = re.compile(r"[{}]").search(text, position)
+            if brace is None:
+                raise ValueError(f"unbalanced braces after {keyword}({start.group(1)})")
+            depth += 1 if brace.group() == "{" else -1
+            position = brace.end()
+        yield start.group(1).strip('" '), text[start.end():position - 1]
+
+
+def read_arcs(path):
+    with open(path) as channel:
+        text = channel.read()
+    arcs = {}
+    for pin, pin_body in groups(text, r"\bpin"):
+        for _, body in groups(pin_body, r"\btiming"):
+            if not re.search(r"timing_type\s*:\s*rising_edge\s*;", body):
+                continue
+            related = re.search(r'related_pin\s*:\s*"?([^";]+)"?\s*;', body).group(1)
+            for table in ("cell_rise", "cell_fall"):
+                for _, table_body in groups(body, r"\b" + table):
+                    numbers = [float(value) for value in
+                               re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", table_body.split("values", 1)[1])]
+                    key = (pin, related, table)
+                    arcs[key] = min(numbers + [arcs.get(key, numbers[0])])
+    return arcs
+
+
+# Each view written in a session of its own: the fast view must not carry the slow corner's
+# clock-to-output (several corners in one session give the fast view the slow delays, which hides
+# hold misses at the top). Every arc must be present in all three views and grow from fast to slow.
+def check_lib(slow_path, typical_path, fast_path):
+    slow, typical, fast = (read_arcs(path) for path in (slow_path, typical_path, fast_path))
+    failures = 0
+    if not slow:
+        print(f"FAIL {slow_path}: no clock-to-output arc read")
+        return 1
+    for key in sorted(set(slow) | set(typical) | set(fast)):
+        if key not in slow or key not in typical or key not in fast:
+            print(f"FAIL {key[0]} from {key[1]} {key[2]}: not in all three views")
+            failures += 1
+        elif not fast[key] < typical[key] < slow[key]:
+            print(f"FAIL {key[0]} from {key[1]} {key[2]}: fast {fast[key]}, typical {typical[key]}, "
+                  f"slow {slow[key]} ns")
+            failures += 1
+    ratio = max(fast[key] / slow[key] for key in slow if key in fast)
+    print(f"clock-to-output arcs: {len(slow)}, fast/slow at most {ratio:.3f}, "
+          f"{failures} out of order")
+    return failures
+
+
 def main():
     if len(sys.argv) > 2 and sys.argv[1] == "sdc":
         failures = check_sdc(sys.argv[2:])
     elif len(sys.argv) == 4 and sys.argv[1] == "lef":
         failures = check_lef(sys.argv[2], sys.argv[3])
+    elif len(sys.argv) == 5 and sys.argv[1] == "lib":
+        failures = check_lib(*sys.argv[2:])
     else:
-        sys.exit("usage: check_handoff.py sdc SDC... | lef LEF DEF")
+        sys.exit("usage: check_handoff.py sdc SDC... | lef LEF DEF | lib SLOW.lib TYPICAL.lib FAST.lib")
     sys.exit(1 if failures else 0)
 
 

@@ -14,7 +14,7 @@ read_db $build_dir/$stage.odb
 read_stage_constraints
 
 # PARASITICS
-# Routed databases are extracted with the kit's rules of the corner, others estimated.
+# Routed databases are extracted as sign-off extracts them, others estimated.
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -24,9 +24,7 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    file mkdir $build_dir/reports/spef
-    extract_corner $corner $build_dir/reports/spef/${stage}_$corner.spef
-    read_spef $build_dir/reports/spef/${stage}_$corner.spef
+    read_spef [routed_spef $stage $corner]
 } else {
     estimate_parasitics -placement
 }

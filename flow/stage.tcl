@@ -58,11 +58,27 @@ proc rc_rules {corner} {
     return $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$kind.calibre
 }
 
-# The timer sees an extraction only through its SPEF file.
-proc extract_corner {corner spef} {
-    define_process_corner -ext_model_index 0 [rc_rules $corner]
-    extract_parasitics -ext_model_file [rc_rules $corner]
-    write_spef $spef
+# A routed layout is extracted by OpenROAD from its DEF, as sign-off extracts it (flow/extract.tcl: the
+# kit's rules of the corner and its contact resistance). The layout tool's own extraction reads about
+# 10% more wire capacitance and gives the vias no resistance, and on run H's layout read setup 0.20 ns
+# below sign-off (runs/15_timing_correlation.rst). The ECO's layout was extracted so by the ECO itself.
+proc routed_spef {stage corner} {
+    global build_dir
+    if {$stage eq "16_eco"} {
+        set spef $build_dir/eco/spef/$corner.spef
+        if {![file exists $spef]} {
+            error "the ECO left no extraction at $corner: $spef"
+        }
+        return $spef
+    }
+    file mkdir $build_dir/reports/spef
+    set spef $build_dir/reports/spef/${stage}_$corner.spef
+    if {[catch {exec env -u LAYOUT_HOOKS EXTRACT_DEF=$build_dir/$stage.def EXTRACT_CORNER=$corner \
+            EXTRACT_SPEF=$spef openroad -threads 1 -no_splash -exit flow/extract.tcl \
+            >& $build_dir/logs/extract_${stage}_$corner.log}]} {
+        error "extraction of $stage at $corner failed, see $build_dir/logs/extract_${stage}_$corner.log"
+    }
+    return $spef
 }
 
 # Clock nets by query, from the clock ports through the tree's buffers and inverters and the clock

@@ -65,9 +65,10 @@ set clock_load_ratio 0.8            ;# loosens the tree builder's slew aim on it
 set clock_split_slew 0.38           ;# a trunk span above this at global route is split
 set clock_trunk_layers met4-met5
 
-# The released layout keeps the tool's tree (flow/cts.tcl); the designed tree (flow/cts_designed.tcl)
-# misses the insertion cap and is kept for its trials.
-set clock_tree tool                 ;# tool or designed
+# The released layout has the designed tree (flow/cts_designed.tcl, attempt A8 of runs/17). Timed on
+# sign-off's extraction it holds the insertion cap and the skew; the tool's tree (flow/cts.tcl) stays
+# for comparison.
+set clock_tree designed             ;# tool or designed
 
 # DESIGNED CLOCK TREE
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16

@@ -18,7 +18,11 @@ cp -rL "$stages" "$folder/in/stages"
 gatesyn ref --top rxdsp --remove-port scan_out \
     --lib "$folder/in/lib/cells.lib" --lib "$folder/in/lib/sram_32x256.lib" --lib "$folder/in/lib/sram_8x1024.lib" \
     --findings "$folder/in/ref.findings" -o "$folder/in/ref.v" "$@"
-python3 checks/drop_ports.py "$netlist" "$folder/in/net.v" scan_out
+python3 checks/drop_ports.py "$netlist" "$folder/in/dropped.v" scan_out
+# The designed clock tree's gate copies are folded into their originals, once shown to share their
+# enable, scan enable and clock (checks/merge_gate_copies.py).
+python3 checks/merge_gate_copies.py "$folder/in/dropped.v" "$folder/in/net.v"
+rm "$folder/in/dropped.v"
 cp tools/equivalence.yaml "$folder/job.yaml"
 
 # PROOF

@@ -121,15 +121,42 @@ def retype(lines, pattern, replacement):
     return f"{count} cells matching {pattern} made the smallest of their kind"
 
 
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_\d+")
+
+
 def cut_scan_enable(lines):
-    # The chain stays whole, so its trace still reads; the flop's select is left floating.
+    # The chain stays whole, so its trace still reads; the flop's select is left floating. A flop
+    # whose functional input and scan input come from the same net through buffers (a pipeline
+    # register stitched behind its source) shifts the same with any select, so that fault could not
+    # be seen by any shift test: such flops are passed over.
     cells = components(lines)
-    for name, net in nets(lines).items():
+    all_nets = nets(lines)
+    net_of = {}
+    for name, net in all_nets.items():
+        for instance, pin in net[2]:
+            net_of[(instance, pin)] = name
+    buffer_input = {}
+    for name, net in all_nets.items():
+        for instance, pin in net[2]:
+            if pin == "X" and BUFFER.fullmatch(cells.get(instance, (0, ""))[1]):
+                buffer_input[name] = net_of.get((instance, "A"))
+
+    def source(net):
+        seen = set()
+        while net in buffer_input and net not in seen:
+            seen.add(net)
+            net = buffer_input[net]
+        return net
+
+    for name, net in all_nets.items():
         for instance, pin in net[2]:
             if pin == "SCE" and cells.get(instance, (0, ""))[1].startswith("sky130_fd_sc_hd__sdf"):
+                data, scan = net_of.get((instance, "D")), net_of.get((instance, "SCD"))
+                if data is None or scan is None or source(data) == source(scan):
+                    continue
                 remove_pin(lines, net, instance, pin)
                 return f"took {instance}/SCE off net {name}"
-    raise SystemExit("damage: no scan enable pin in the DEF")
+    raise SystemExit("damage: no scan enable pin in the DEF whose flop has distinct data and scan inputs")
 
 
 def unreset_output(lines):

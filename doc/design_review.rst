@@ -7,8 +7,8 @@ with a failing case, and the plan was fixed before the RTL was written. A
 second reading of the plan later added the cases marked SR. The clock plan
 was revised after the first full pass, and a review of the revised plan added
 the cases marked CR, which refine DR-6. Their fixes are in the
-specification's clock tree section and not yet in the layout. A row stays
-open until the test or run named in it passes.
+specification's clock tree section and in the released layout (run L,
+commit 878fcf0). A row stays open until the test or run named in it passes.
 
 .. list-table::
    :header-rows: 1
@@ -85,11 +85,11 @@ open until the test or run named in it passes.
        first full pass and refined by rows CR-1 to CR-3.
      - own insertion and skew script at every corner after the clock tree
        and after routing; trunk grade check
-     - partly: on run H's layout insertion and skew pass at every corner
-       (3.88 ns and 0.41 ns at ss by the own check) and sign-off's 150 ps at
-       typical passes (clocks 16 of 16); the trunk rule fails. The revised
-       tree is built by flow/cts_designed.tcl and misses the cap when held to
-       the rule (runs 13, 14 and 17); no run closes it
+     - partly: on run L's layout (the revised tree of flow/cts_designed.tcl)
+       insertion and skew pass at every corner (4.153 ns and 0.579 ns at ss
+       by the own check) and sign-off's 150 ps at typical passes (clocks 16
+       of 16); the trunk rule fails with 468 short wires off it (runs 17 and
+       19)
    * - DR-7
      - After a symbol-domain reset the history and delay SRAMs hold old
        words that feed the LMS, an offset near 4096 reads words already
@@ -209,10 +209,10 @@ open until the test or run named in it passes.
        separate intermediate buffers.
      - sign-off ``clocks`` check (150 ps at typical); ``make clock-tree`` at
        every corner
-     - open: the designed tree's gate copies drive at most 8 registers
-       (0.027 to 0.05 pF, 0.16 to 0.25 ns of transition at ss), but no
-       designed-tree layout has been through sign-off; the released tool's
-       tree passes sign-off's 150 ps at typical (runs/17)
+     - closed: the gate copies drive at most 8 registers, and sign-off's
+       clocks check passes on run L's layout (16 of 16, 150 ps at typical);
+       the copies prove equivalent (sign-off equiv, own equivalence of both
+       netlists) and scan shift passes through them (runs/19)
    * - CR-2
      - Pin access was planned only at the outputs of trunk cells. Every net
        into a leaf is a trunk net and ends on the input pins of 330 to 650
@@ -229,9 +229,10 @@ open until the test or run named in it passes.
        the sign-off faults that move a trunk run to met3 or narrow it, which
        join sign-off once the check passes
      - open: with every tree cell held clear of the straps, the trunk held to
-       met4 and met5 and routed first, 351 to 706 wires stay off the rule,
-       mostly met4 and met5 at the default width near the pins of
-       intermediate buffers and gate copies (runs/17, A4 to B6)
+       met4 and met5 and routed first, run L leaves 468 wires off the rule:
+       met4 and met5 at the default width beside the vias where rule
+       branches join (1.6 mm), jogs on met1 to met3 to pins beyond the 2 um
+       reach (0.7 mm) and notch fills (runs/17, runs/19)
    * - CR-3
      - The revised budget does not close. A gated register near (2500, 600)
        um is reached from the root at (1257, 910) um through six
@@ -248,9 +249,11 @@ open until the test or run named in it passes.
        changed, and the first routed trial decides.
      - ``make clock-tree`` at every corner on the routed layout; the run
        record of each clock-tree attempt
-     - fails: the best routed designed tree reads 4.568 ns and a skew of
-       0.615 ns at ss (A4); held to the rule the stages cost 0.67 ns more than
-       free (runs/17)
+     - closed: on sign-off's extraction run L's tree reads 4.153 ns and a
+       skew of 0.579 ns at ss, 2.161 and 0.267 ns at tt, 1.491 and 0.188 ns
+       at ff (own clock-tree check, runs/19); the margin to the skew limit
+       at ss is 21 ps. The trials of runs/17 read on the layout tool's
+       extraction missed the cap
 
 Changes after the review
 ------------------------
@@ -276,17 +279,13 @@ independent review; each is listed with the run that measured it.
        north edge, where antenna repair had no rows (run C: 8 nets), until
        the inset gave it rows
      - runs 01 to 12, run E (antenna passes), sign-off antenna check
-   * - clock tree built by the tool (skew and slew bounded, trunk rule on
-       every net above the leaves) instead of the pre-placed trunk and
-       H-tree
-     - the tool's tree, with its slew aim on its own nets loosened by a
-       third, 0.12 ns aimed at the sinks and slow trunk spans given a copy
-       of their driver in the ECO, meets the insertion, skew and slew
-       targets; holding its trunk to met4 and met5 by net put it at 4.63 ns
-       and 0.72 ns of skew, and no tree built by script to the plan came
-       within the 4.5 ns cap once held to the rule, so much of the trunk
-       runs on met3 and the trunk rule fails
-     - runs 01 to 14, own clock-tree and trunk checks
-   * - clock gates two buffer levels above their registers, not one
-     - as the tool built the tree
-     - run 11
+   * - up to run J, a clock tree built by the tool (skew and slew bounded,
+       trunk rule on every net above the leaves, clock gates two buffer
+       levels above their registers) instead of the planned tree; from run K
+       the revised plan's tree
+     - the tool's tree met the insertion, skew and slew targets with much of
+       its trunk on met3; the revised tree held to the rule seemed to miss
+       the cap until it was read on sign-off's extraction (runs/17). The
+       tool's tree stays in the flow (``set clock_tree tool``) for
+       comparison
+     - runs 01 to 14, 17 and 19, own clock-tree and trunk checks

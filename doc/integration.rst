@@ -9,11 +9,11 @@ the folder that ``make handoff`` writes, build/rxdsp/handoff/. These notes
 give what the chip needs from the block and what the block needs from the
 chip.
 
-The figures below are from run H, ``make signoff`` on a fresh clone of
-commit 2421640 (runs record "Sign-off from a clean checkout"), and from the
-hand-off views written from run H's routed database, unless a table names
-run I (commit d36b98a), whose layout differs from run H's only in the ECO.
-Each table names its source.
+The figures below are from run L, ``make signoff SIGNOFF_FLAGS=--record``
+on a fresh clone of commit 878fcf0 (runs record "Release 1.0"), and from the
+hand-off views written from run L's routed database, unless a table or
+paragraph names run H (commit 2421640), an earlier layout with the tool's
+clock tree. Each table names its source.
 
 Hand-off set
 ------------
@@ -48,8 +48,10 @@ Hand-off set
      - sizes and sha256 sums of the files, the commit and database they
        were written from, and how to run the grade set-up
 
-The timing views and SPEF files are written in one session per corner, from
-the routed database with the kit's extraction rules of that corner. The
+The timing views are written in one session per corner from the routed
+database, on the ECO's extraction of that corner, which is made by OpenROAD
+with the kit's rules and contact resistance as sign-off makes it; the SPEF
+files are that extraction. The
 SDC files are written from flow/constraints with every value resolved: the
 reference registers of the port budgets, the grade derates of the corner and
 the SRAM instance derates are written out, and nothing outside the kit's
@@ -82,7 +84,7 @@ Pins
 
 Positions are those of the pin centres in um from the block's lower-left
 corner, taken along the edge (y on the west and east edges, x on the south
-and north edges). The table is written by flow/pin_table.py from run H's final
+and north edges). The table is written by flow/pin_table.py from run L's final
 DEF, and ``make handoff`` writes the same table to pins.rst. Signal pins are
 0.3 um wide on met3 and met4 and 0.14 um on met2. Where a bus has bits on
 two layers, each layer has a row. Bits that share a range with other ports
@@ -326,8 +328,10 @@ budgets count from the mean clock arrival at the port registers, so the AFE
 balances its launch and capture against the mean arrival in the first table
 below.
 
-.. list-table:: Mean arrival at the port registers, the reference of the port
-   budgets, midway between early and late, from sign-off's timing of run H
+.. list-table:: Arrival at the reference register of the port budgets, midway
+   between early and late, on run L's routed database: the reference
+   registers that sign-off's constraints of run L name, timed by the layout
+   tool on the ECO's extraction, which is sign-off's
    :header-rows: 1
 
    * - clock
@@ -335,17 +339,17 @@ below.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk_sym``
-     - 3.419 ns
-     - 1.871 ns
-     - 1.271 ns
+     - 3.571 ns
+     - 1.945 ns
+     - 1.339 ns
    * - ``clk_reg``
-     - 1.269 ns
-     - 0.697 ns
-     - 0.481 ns
+     - 1.000 ns
+     - 0.543 ns
+     - 0.369 ns
 
 .. list-table:: Late arrival (minimum / mean / maximum, ns) with the grade
    derates and a buf_4 driving the clock pin, from ``make clock-report``
-   on run I's routed database (commit d36b98a)
+   on run L's routed database (commit 878fcf0)
    :header-rows: 1
 
    * - clock
@@ -355,41 +359,42 @@ below.
      - all sinks
    * - ``clk_sym``
      - ss_100C_1v60
-     - 3.583 / 3.665 / 3.743
-     - 3.557 / 3.688 / 3.775
-     - 3.557 / 3.737 / 3.886
+     - 3.740 / 3.827 / 4.060
+     - 3.696 / 3.893 / 4.100
+     - 3.574 / 3.874 / 4.153
    * - ``clk_sym``
      - tt_025C_1v80
-     - 1.869 / 1.915 / 1.969
-     - 1.853 / 1.922 / 1.972
-     - 1.853 / 1.946 / 2.030
+     - 1.981 / 2.030 / 2.161
+     - 1.959 / 2.053 / 2.150
+     - 1.894 / 2.042 / 2.161
    * - ``clk_sym``
      - ff_n40C_1v95
-     - 1.267 / 1.297 / 1.331
-     - 1.255 / 1.296 / 1.330
-     - 1.255 / 1.315 / 1.369
+     - 1.368 / 1.400 / 1.491
+     - 1.349 / 1.412 / 1.475
+     - 1.303 / 1.406 / 1.491
    * - ``clk_reg``
      - ss_100C_1v60
-     - 1.388 / 1.393 / 1.396
+     - 1.017 / 1.089 / 1.106
      -
-     - 1.357 / 1.392 / 1.396
+     - 1.017 / 1.080 / 1.106
    * - ``clk_reg``
      - tt_025C_1v80
-     - 0.735 / 0.739 / 0.741
+     - 0.532 / 0.575 / 0.585
      -
-     - 0.712 / 0.738 / 0.741
+     - 0.532 / 0.569 / 0.585
    * - ``clk_reg``
      - ff_n40C_1v95
-     - 0.505 / 0.509 / 0.510
+     - 0.359 / 0.391 / 0.399
      -
-     - 0.486 / 0.508 / 0.510
+     - 0.359 / 0.387 / 0.399
 
 The clock report counts as port registers those in the fan-out of an input
 or the fan-in of an output (45 on ``clk_sym``, 49 on ``clk_reg``). The
 timing views give the same tree without derates and without the port
-driver. At zero input slew they span 2.910 to 3.273 ns at ss, 1.636 to
-1.838 ns at tt and 1.107 to 1.240 ns at ff for ``clk_sym``, and 0.998 to
-1.033, 0.565 to 0.592 and 0.388 to 0.411 ns for ``clk_reg``.
+driver. At the smallest input slew of their tables (run L's views, rising
+and falling edges) they span 2.818 to 3.330 ns at ss, 1.605 to 1.869 ns
+at tt and 1.109 to 1.297 ns at ff for ``clk_sym``, and 0.676 to 0.781,
+0.380 to 0.448 and 0.261 to 0.308 ns for ``clk_reg``.
 
 Port budgets
 ------------
@@ -587,7 +592,7 @@ All 9,422 flops are scan flops (sky130_fd_sc_hd__sdfrtp and sdfxtp), in
 eight chains from ``scan_in[c]`` to ``scan_out[c]``, stitched by placement.
 None inverts.
 
-.. list-table:: Scan chains of run H's routed netlist
+.. list-table:: Scan chains of run L's routed netlist
    :header-rows: 1
 
    * - chain
@@ -607,7 +612,8 @@ None inverts.
 
 With ``test_mode`` high the resets reach the flops straight from the pins
 and both reset pins must be held high to shift. The clock gates
-(sky130_fd_sc_hd__sdlclkp) are open while ``scan_en`` is high, and
+(sky130_fd_sc_hd__sdlclkp, 13 in the RTL and 577 copies made by the clock
+tree) are all open while ``scan_en`` is high, and
 ``scan_en`` reaches the flops through a buffered tree. The chains were
 shifted in the gate-level bench with both clock pins driven from one
 tester clock, 256 bits through each chain (``make scan-shift``), and the
@@ -617,23 +623,26 @@ Power and drop
 --------------
 
 .. list-table:: Power over the workload test (138 us at 9.615 ns, mode
-   func, tt_025C_1v80) and static drop, from run H's sign-off
+   func, tt_025C_1v80) and static drop, from run L's sign-off
    :header-rows: 1
 
    * - item
-     - run H
+     - run L
    * - total
-     - 258 mW, 143 mA through each of VPWR and VGND at 1.8 V
+     - 279.7 mW, 155 mA through each of VPWR and VGND at 1.8 V
    * - standard cells
-     - 150.3 mW (clock 30.7, sequential 53.9, combinational 65.7)
+     - 172.0 mW (clock 51.6, sequential 54.0, combinational 66.3)
    * - SRAMs by Liberty
      - 35.8 mW, 3.9 to 4.0 mW each
    * - SRAMs by assumption
      - 72 mW, 8 mW each
-   * - static drop, VPWR
-     - 12.4 mV (0.69%), limit 2%
-   * - static drop, VGND
-     - 12.3 mV (0.69%), limit 2%
+   * - static drop, worse rail
+     - 14.0 mV (0.78%), limit 2%
+
+Run J, the same design with the tool's clock tree, drew 258.0 mW, 30.6 mW of
+it in the clock. The designed tree drives its trunk on met4 and met5 at
+double width through 1,287 clock buffers and inverters and 577 gate copies,
+which costs about 21 mW more.
 
 Sign-off counts each SRAM at its Liberty power plus the 8 mW per macro that
 the locked limits state, 12 mW in all, and spreads the whole at the
@@ -647,9 +656,12 @@ What the SRAM figures rest on
 - The kit has typical-corner Liberty only for the two SRAMs. Their timing
   is derated by 10% at every corner and by 18.8% late at ss_100C_1v60, so
   every figure on an SRAM path is an estimate.
-- The kit's 0.04 ns slew limit on the SRAM address and mask pins is met by
-  no cell. The grade set-up raises it to 0.75 ns, and sign-off lists the
-  pins as an exception.
+- The kit's 0.04 ns slew limit on the SRAM address and mask pins is not met
+  by the buffers that the flow places. The grade set-up keeps the kit's
+  limit; the flow works to 0.75 ns on a copy of the view, and sign-off lists
+  the pins as an exception. A 16x inverter beside each pin, with a fast
+  input, would meet 0.04 ns at ss (specification, Grade set-up), so the
+  exception is not strictly needed.
 - SRAM power is the Liberty figure plus an assumed 8 mW a macro. The drop
   figure rests on the same assumption.
 - The SRAMs are black boxes to DRC and LVS.
@@ -657,20 +669,23 @@ What the SRAM figures rest on
 Status
 ------
 
-Run H ends SIGNOFF PASS, which covers timing in both modes at every corner
-(setup +0.202 ns at ss_100C_1v60, hold +0.103 ns at ff_n40C_1v95), the
-electrical limits, constraints, DRC, LVS, antennas, the drop, equivalence,
-bench, coverage and mutants. The project's own checks pass except the
-clock-trunk rule. The project overview (QUABBIN-RXDSP, section "Targets and
+Run L ends SIGNOFF PASS, which covers timing in both modes at every corner
+(setup +0.074 ns at ss_100C_1v60, hold +0.097 ns), the electrical
+limits, constraints, clocks, DRC, LVS, antennas, the drop, equivalence,
+bench, coverage, mutants and the faults of the own checks. The project's
+own checks pass except the clock-trunk rule. The release run
+(``signoff run --release``) has not been run yet; it will fail on that
+listed item (runs record "Release 1.0"). The project overview (QUABBIN-RXDSP, section "Targets and
 results") gives every figure.
 
 Pending (signoff/pending):
 
 - Clock trunk. The grade's rule that every clock-trunk wire lie on met4 or
-  met5 at double width is not met. 3,014 wires are off it, much of their
-  length on met3 at the default width. The tree meets the 4.5 ns insertion
-  cap and the 0.6 ns skew as built (3.882 and 0.406 ns at ss). Held to
-  met4 and met5, it missed both (4.630 and 0.716 ns).
+  met5 at double width is not met. 468 short wires on 147 of the 477 trunk
+  nets are off it: met4 and met5 at the default width beside the vias where
+  rule branches join, jogs on met1 to met3 to pins with no rule track
+  within 2 um, and notch fills. The tree meets the 4.5 ns insertion cap
+  and the 0.6 ns skew (4.153 and 0.579 ns at ss).
 
 Not checked:
 
@@ -703,7 +718,10 @@ sky130A kit (``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE``).
        are out of date
    * - ``make handoff-check``
      - every view read back in a session of its own: the abstract, each
-       Liberty file, both netlists and each SDC on the kit's Liberty alone
+       Liberty file, both netlists and each SDC on the kit's Liberty alone;
+       and the clock-to-output arcs of the three timing views, which must
+       grow from fast to slow (a fast view written with the slow corner
+       loaded would hide hold misses at the top)
    * - ``make clock-report``
      - the clock arrivals above, into build/rxdsp/reports/
    * - ``make signoff``

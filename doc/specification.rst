@@ -924,11 +924,17 @@ trial decides whether the plan holds. Routing the clock nets first is meant
 to keep the routed tree close to the estimate.
 
 The tree is built by flow/cts_designed.tcl (``set clock_tree designed`` in
-the settings). Routed with the rule held, it reaches the branch point at
-1.69 ns and the regional drivers at 3.1 to 3.5 ns, and its best trial reads
-4.568 ns of insertion and 0.615 ns of skew at ss, against 3.9 ns on the
-estimate. Holding the rule costs 0.67 ns against the same tree routed
-freely, more than the 0.5 ns allowed, and the regional nets carry 0.3 to
-0.6 pF rather than 0.25 pF. The level-by-level paths of every trial are in
-runs/17. The released flow therefore builds the tool's tree, which meets
-the cap and the skew, and the trunk grade check fails on it.
+the settings), and the released layout has it. Read on sign-off's
+extraction, the routed tree reaches the branch point at 1.48 ns, the
+outputs of the regional drivers on its latest and earliest paths at 3.17
+and 2.95 ns, and its latest register at 4.153 ns
+with 0.579 ns of skew at ss (2.161 and 0.267 ns at tt, 1.491 and 0.188 ns
+at ff), against 3.9 ns on the estimate. The regional nets carry up to
+0.34 pF rather than 0.25 pF, and the intermediate buffer and the gate copy
+take about 1 ns together. The trials read on the layout tool's own
+extraction, which counts about 10% more wire capacitance, gave 4.57 ns and
+more; the level-by-level paths of every trial are in runs/17. The trunk
+grade check still finds 468 short wires off the rule, at the joins of rule
+branches (met4 and met5 at the default width beside a via) and where a pin
+has no rule track within reach (met1 to met3); the item is listed as
+pending.

@@ -212,18 +212,114 @@ the ECO's driver copies, which were routed without the hold until A5.
      - 489
      - 711
 
+A8 on sign-off's extraction
+---------------------------
+
+Every figure above was read on the layout tool's own extraction, which reads
+about 10% more wire capacitance than sign-off's (runs/15_timing_correlation.rst).
+The ECO has since moved to OpenROAD's extraction, whose SPEF files equal
+sign-off's, and the own clock-tree check reads those files. A8 was built again
+with the flow of commit 9d06842 (``set clock_tree designed``), from the synthesis
+of run I and placement onwards at six threads in a work tree, and read on that
+extraction:
+
+.. list-table:: A8 again, ECO extraction = sign-off's
+   :header-rows: 1
+
+   * - corner
+     - latest / earliest / spread (ns)
+     - limit
+   * - ss_100C_1v60
+     - 4.153 / 3.574 / 0.579
+     - 4.5, 0.6
+   * - tt_025C_1v80
+     - 2.161 / 1.894 / 0.267
+     - 4.5, 0.6
+   * - ff_n40C_1v95
+     - 1.491 / 1.303 / 0.188
+     - 4.5, 0.6
+
+The insertion cap and the skew hold at every corner, the skew at ss by 21 ps.
+The ECO read setup +0.074 ns and hold +0.072 ns. Sign-off run on that work tree
+with ``--only`` (parasitics, electrical, slack, corners, exceptions, constrained,
+clocks, sdc, equiv, gatesim) passed all ten checks: setup +0.074 ns, hold
++0.097 ns, clocks 16 of 16 (150 ps at typical, port registers and SRAM pins
+within 300 ps of the mean), and the gate copies proved equivalent. The own scan
+shift, reset-X and equivalence of the synthesized netlist passed too. The own
+equivalence of the routed netlist stopped undecided at its 1800 s budget, with
+the 577 gate copies left without a partner; with each copy folded into its
+original once its enable, scan enable and clock are traced to the same nets
+(checks/merge_gate_copies.py, commit 4fcaf07) it passed in 82 s.
+
+The latest register, stage by stage (flow/clock_paths.tcl, ss)::
+
+    port clk_sym                      wire 0.236
+    clock_root         clkinv_16  cell 0.281  load 0.136 pF  at 0.517
+    clock_trunk_repeater0..3      cell 0.222 0.224 0.220 0.255  at 1.475
+    clock_n            clkinv_16  cell 0.223  load 0.123 pF  at 1.703
+    clock_nb + 2 repeaters        cell 0.185 0.174 0.216  at 2.295
+    clock_nbb          clkinv_16  cell 0.233  load 0.153 pF  at 2.535
+    clock_nbbb         clkinv_16  cell 0.242  load 0.166 pF  at 2.782
+    clock_nbbbb        clkinv_16  cell 0.379  load 0.344 pF  at 3.170   regional
+    clock_nbbbb_gated1 clkbuf_16  cell 0.446  load 0.063 pF  at 3.627   intermediate
+    u_window[3].u_echo.u_gate.u_cell_copy17  sdlclkp_4  cell 0.522  at 4.151
+
+Against A4's path above, each stage is 0.02 to 0.06 ns faster, the intermediate
+buffer 0.09 ns. The regional net still carries 0.34 pF, over the 0.25 pF of the
+plan.
+
+The trunk check still fails, with 468 wires off the rule on 147 of the 477 trunk
+nets (checks/grade_trunk.tcl; 49.3 mm on met4 and 63.4 mm on met5 at the rule):
+
+.. list-table:: A8's wires off the rule, by kind
+   :header-rows: 1
+
+   * - kind
+     - pieces
+     - length (um)
+   * - met4 and met5 pieces narrower than the default width (0.03 to 0.2 um),
+       filling notches beside rule wire
+     - 44
+     - 14
+   * - met4 at the default width (0.3 um), mostly 3.7 to 5.7 um on each side
+       of a via to met5 where a rule branch joins
+     - 145
+     - 752
+   * - met5 at the default width (1.6 um), the other side of those joins
+     - 102
+     - 884
+   * - met3, jogs to a pin more than 2 um from the nearest rule track
+       (up to 28 um)
+     - 138
+     - 592
+   * - met2 and met1, the same
+     - 39
+     - 132
+
+By net, 105 are the nets from intermediate buffers to gate copies and leaf
+buffers, 34 regional and branch nets, 6 trunk repeater nets, and the port nets
+of both clocks.
+
+A9 tested whether timing-driven detailed routing narrows the rule nets: the
+router's help says that nets routed first take layers and spacing by slack
+when timing is loaded. A8's global route was routed again in the work tree
+with ``detailed_route -no_timing`` (not committed). It left 438 wires off the
+rule: 435 um on met1 to met3 (724 um in A8) but 1793 um of met4 and met5 at
+the default width (1650 um), with 4.150 ns and 0.569 ns at ss and setup
++0.059 ns after the ECO. Timing is therefore not what narrows the joins.
+
 Outcome
 -------
 
-No attempt holds the cap, the skew and the trunk rule together. The best routed
-insertion with the rule held is A4's 4.568 ns (skew 0.615 ns at ss), the fewest
-wires off the rule B6's 351. The next steps that the path reports point to are
-regions of bounded regional load (a region split where its net passes 0.25 pF),
-balancing by delay at the inputs of early intermediate buffers, and a pin-access
-rule for intermediate buffers and gate copies. Each needs more routed trials than
-this round had.
-
-The released layout keeps the tool's tree (run H's flow), because it passes sign-off
-and holds the insertion cap, the skew and the 150 ps at the typical corner; only the
-trunk rule fails there. A designed-tree layout has not been through sign-off, and
-its gate copies have not been through the equivalence check.
+On the layout tool's extraction no attempt held the cap, the skew and the trunk
+rule together, and the best was A4's 4.568 ns (skew 0.615 ns at ss). On sign-off's
+extraction A8 holds the cap and the skew at every corner and passes sign-off's
+clock, timing and equivalence checks; it leaves 468 wires off the trunk rule,
+against 2981 for the tool's tree (run J), and they are short pieces at the joins
+and pins of rule nets, not spans on the lower layers. The released layout
+therefore has the designed tree (run L, commit 878fcf0; runs/19_release.rst). The
+trunk item stays listed. What the wires point to: the router keeps the default
+width beside a via where a rule branch joins a rule trunk, and some pins have no
+rule track within the 2 um reach once the other trunk nets hold their tracks.
+Vias drawn for the rule, wider landing pads at the joins, and a reach test
+against the tracks that the trunk nets already take are the next steps.

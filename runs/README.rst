@@ -196,3 +196,43 @@ route's, DRC the router's count at the end of detailed route.
      - 
      - 
      - 
+   * - `17 <17_clock_tree_attempts.rst>`_ (placement of 2421640)
+     - designed clock trees, routed: twelve attempts
+     - -0.871 to +0.075
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `18 <18_closure_run.rst>`_ (run I, d36b98a)
+     - sign-off, clean checkout, cut short
+     - +0.145
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 2.95 mm2, 63%
+   * - `19 <19_release.rst>`_ (run J, 336820f)
+     - sign-off, clean checkout, tool's tree: SIGNOFF PASS
+     - +0.145
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 2.95 mm2, 63%
+   * - `19 <19_release.rst>`_ (run K, 6941706)
+     - sign-off, clean checkout, designed tree: SIGNOFF FAIL (faults 6 of 7)
+     - +0.074
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 2.98 mm2, 63%
+   * - `19 <19_release.rst>`_ (run L, 878fcf0)
+     - sign-off, clean checkout, designed tree: SIGNOFF PASS
+     - +0.074
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 2.98 mm2, 63%

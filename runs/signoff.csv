@@ -4,17 +4,17 @@ rxdsp,bench_symbol_error_rate,0
 rxdsp,bench_symbols_per_cycle,1
 rxdsp,bench_ted_mean,0.3768
 rxdsp,bench_ted_sigma,20.6722
-rxdsp,cell_area_um2,1.1272e+06
+rxdsp,cell_area_um2,1.15358e+06
 rxdsp,core_area_um2,4.70785e+06
 rxdsp,die_area_um2,5.14713e+06
-rxdsp,excepted_endpoints,19048
+rxdsp,excepted_endpoints,20198
 rxdsp,exceptions,9
-rxdsp,hold_slack_ns,0.103162
+rxdsp,hold_slack_ns,0.096564
 rxdsp,latency_spread_cycles,0
 rxdsp,max_delays_ns,49.615
 rxdsp,period_ns,9.615
-rxdsp,power_mw,258.012
-rxdsp,setup_slack_ns,0.202371
+rxdsp,power_mw,279.744
+rxdsp,setup_slack_ns,0.073836
 rxdsp,synth_cells,102026
-rxdsp,timed_endpoints,66054
-rxdsp,wire_length_um,5.4533e+06
+rxdsp,timed_endpoints,67783
+rxdsp,wire_length_um,5.44392e+06

@@ -20,7 +20,7 @@ CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
 STAGE_COMMON := flow/settings.tcl flow/stage.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) $(GRADE_FILES) $(FLOW_LIBS)
 
 .PHONY: ci all grade synth floorplan macros taps pdn pins scan_swap place scan_stitch detail_place \
-        cts cts_repair shift_repair global_route detail_route fill eco final views handoff handoff-check clock-report check-routed signoff \
+        cts cts_repair shift_repair global_route detail_route fill eco final views handoff handoff-check edge-drop clock-report check-routed signoff \
         check-floorplan early picture versions clean-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -226,6 +226,17 @@ handoff-check: handoff
 			CHECK_NETLIST=$(HANDOFF_DIR)/rxdsp.v CHECK_CORNER=$$corner); \
 	done; done; \
 	exit $$status
+
+# DROP FROM THE EDGE PINS
+# Sign-off's drop analysis again, fed at the met5 supply pins on the west and east edges alone, where
+# the chip's grid meets the block under the abstract's met5 obstruction.
+EDGE_DROP_DIR := $(BUILD_DIR)/edge_drop
+$(EDGE_DROP_DIR)/rxdsp_edges.toml: $(FINAL_DIR)/rxdsp.def flow/edge_sources.py
+	@mkdir -p $(@D)
+	python3 flow/edge_sources.py $< $@
+
+edge-drop: final $(EDGE_DROP_DIR)/rxdsp_edges.toml
+	signoff run $(EDGE_DROP_DIR)/rxdsp_edges.toml --only power,ir --out build/signoff/edge-drop -j 4
 
 # CLOCK REPORTS
 # Insertion, skew, clock slew and the spread of SRAM and port registers about the mean arrival, at

@@ -1,0 +1,164 @@
+source flow/settings.tcl
+source flow/stage.tcl
+source flow/trunk_wires.tcl
+
+set ::clock_tree_built 1
+open_stage 16_eco func $corners
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set eco_dir $build_dir/trunk_eco
+file mkdir $eco_dir
+
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_layers {met4 met5}
+foreach name $trunk_layers {
+    set layer [$tech findLayer $name]
+    set layer_rule($name) [$trunk_rule getLayerRule $layer]
+    set rule_width($name) [$layer_rule($name) getWidth]
+    set rule_spacing($name) [$layer_rule($name) getSpacing]
+}
+set pin_reach 2.0
+
+set trunk [trunk_nets]
+index_block $trunk_layers
+puts "[llength $trunk] trunk nets, [llength $index_shapes] shapes on [join $trunk_layers { and }]"
+
+# WIDEN IN PLACE
+# A default-width segment of a trunk net on met4 or met5 takes the rule where its widened rectangle
+# keeps the rule's spacing from every shape of another owner and the layer's spacing from the net's own
+# shapes that it does not touch. Where the full extension does not, an end on a via is tried flush with
+# the via's pad and an end on another segment of the net without extension. A met5 end short of the pad
+# leaves the pad's 1.42 um below the layer's least width.
+proc end_extensions {items item end} {
+    set layer [lindex $item 1]
+    set x [lindex $item [expr {$end ? 7 : 4}]]
+    set y [lindex $item [expr {$end ? 8 : 5}]]
+    set extensions {}
+    foreach other $items {
+        if {$other eq $item} continue
+        lassign $other kind other_layer
+        if {$kind eq "via"} {
+            lassign [lrange $other 4 6] via_x via_y via
+            if {$via_x != $x || $via_y != $y} continue
+            foreach box [$via getBoxes] {
+                if {[$box getTechLayer] eq $layer} {
+                    lappend extensions [expr {[$box getDX] / 2}]
+                }
+            }
+        } elseif {$kind eq "segment" && $other_layer eq $layer} {
+            lassign [lrange $other 4 end] x0 y0 ext0 x1 y1 ext1
+            if {($x0 == $x && $y0 == $y) || ($x1 == $x && $y1 == $y)} {
+                lappend extensions 0
+            }
+        }
+    }
+    return [concat -1 [lsort -unique -integer -decreasing $extensions]]
+}
+
+set widened {}
+set refused {}
+set near_pins 0
+foreach net $trunk {
+    set items [wire_items $net]
+    if {![llength $items]} {
+        puts "[$net getName]: wire not taken apart, left as it is"
+        continue
+    }
+    set areas [pin_areas $net $pin_reach]
+    set changed 0
+    foreach item $items {
+        lassign $item kind layer rule
+        if {$kind ne "segment" || $rule ne "NULL" || [$layer getName] ni $trunk_layers} continue
+        set name [$layer getName]
+        if {[inside_areas {*}[segment_box $item [$layer getWidth]] $areas]} {
+            incr near_pins
+            continue
+        }
+        set span [expr {abs([lindex $item 7] - [lindex $item 4]) + abs([lindex $item 8] - [lindex $item 5])}]
+        set done 0
+        foreach ext0 [end_extensions $items $item 0] {
+            foreach ext1 [end_extensions $items $item 1] {
+                set trial [lreplace $item 2 2 $layer_rule($name)]
+                set trial [lreplace $trial 6 6 $ext0]
+                set trial [lreplace $trial 9 9 $ext1]
+                set box [segment_box $trial $rule_width($name)]
+                set found [index_conflicts $name {*}$box [$net getName] $rule_spacing($name) [$layer getSpacing]]
+                if {![llength $found]} {
+                    set done 1
+                    break
+                }
+                if {![info exists first_found]} {
+                    set first_found $found
+                }
+            }
+            if {$done} break
+        }
+        if {$done} {
+            set items [lreplace $items [lsearch -exact $items $item] [lsearch -exact $items $item] $trial]
+            index_add $name {*}$box [$net getName]
+            lappend widened [list [$net getName] $name $span]
+            set changed 1
+        } else {
+            lappend refused [list [$net getName] $name $span {*}[lindex $first_found 0] \
+                [lindex $item 4] [lindex $item 5] [lindex $item 7] [lindex $item 8]]
+        }
+        unset -nocomplain first_found
+    }
+    if {$changed} {
+        write_items $net $items
+    }
+}
+
+# WIDENING REPORT
+# A refused segment is named with the nearest shape that keeps it from the rule: a supply strap, a
+# signal net, another trunk net or a macro.
+set trunk_names [lmap net $trunk { $net getName }]
+foreach name $trunk_layers {
+    set count($name) 0
+    set length($name) 0
+    set refused_count($name) 0
+    set refused_length($name) 0
+}
+foreach entry $widened {
+    lassign $entry net name span
+    incr count($name)
+    incr length($name) $span
+}
+set report [open $eco_dir/widen_refused.txt w]
+foreach entry $refused {
+    lassign $entry net name span owner distance x0 y0 x1 y1
+    incr refused_count($name)
+    incr refused_length($name) $span
+    if {$owner in {VPWR VGND}} {
+        set class "supply strap"
+    } elseif {$owner in $trunk_names} {
+        set class "trunk net"
+    } elseif {[string match "obstruction of *" $owner] || [string match "pin of *" $owner]} {
+        set class "macro"
+    } else {
+        set class "signal net"
+    }
+    incr refused_class($class)
+    puts $report [format "%s %s %.2f um at (%.2f %.2f)-(%.2f %.2f): %s %s at %.3f um" $net $name \
+        [ord::dbu_to_microns $span] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
+        [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] $class $owner [ord::dbu_to_microns $distance]]
+}
+close $report
+puts "$near_pins default-width segments within $pin_reach um of a pin left as they are"
+foreach name $trunk_layers {
+    puts [format "%s: %d segments widened (%.1f um), %d refused (%.1f um)" $name $count($name) \
+        [ord::dbu_to_microns $length($name)] $refused_count($name) [ord::dbu_to_microns $refused_length($name)]]
+}
+foreach class [lsort [array names refused_class]] {
+    puts "refused beside a $class: $refused_class($class)"
+}
+
+# ROUTER CHECK
+detailed_route -check_only -no_timing -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $eco_dir/widen_drc.rpt
+
+save_stage trunk_eco/widen
+
+# TIMING
+read_extraction $eco_dir/spef_widen
+eco_report

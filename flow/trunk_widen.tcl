@@ -2,8 +2,11 @@ source flow/settings.tcl
 source flow/stage.tcl
 source flow/trunk_wires.tcl
 
+# From the ECO's layout unless TRUNK_FROM names another stage database; TRUNK_TO names the result.
+set widen_from [expr {[info exists ::env(TRUNK_FROM)] ? $::env(TRUNK_FROM) : "16_eco"}]
+set widen_to [expr {[info exists ::env(TRUNK_TO)] ? $::env(TRUNK_TO) : "widen"}]
 set ::clock_tree_built 1
-open_stage 16_eco func $corners
+open_stage $widen_from func $corners
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set eco_dir $build_dir/trunk_eco
@@ -109,6 +112,68 @@ foreach net $trunk {
     }
 }
 
+# NOTCH FILLS
+# The router fills the notch between a via pad and a rule wire with a patch 0.03 um wide, which the
+# check takes for wire off the rule. Such a patch is drawn again as a square of the rule's width that
+# holds it and lies within the net's own metal besides it, so no metal is added or moved; a patch
+# with no such square stays as it is.
+set patches_redrawn 0
+set patches_kept {}
+foreach net $trunk {
+    set items [wire_items $net]
+    if {![llength $items]} continue
+    set areas [pin_areas $net $pin_reach]
+    set changed 0
+    foreach item $items {
+        lassign $item kind layer rule
+        if {$kind ne "patch" || [$layer getName] ni $trunk_layers} continue
+        set name [$layer getName]
+        set width $rule_width($name)
+        lassign [lrange $item 4 end] x y dx0 dy0 dx1 dy1
+        set patch [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+        if {min($dx1 - $dx0, $dy1 - $dy0) >= $width || [inside_areas {*}$patch $areas]} continue
+        set metal [net_metal $items $layer $width]
+        lassign $patch px0 py0 px1 py1
+        set x_starts [list $px0 [expr {$px1 - $width}]]
+        set y_starts [list $py0 [expr {$py1 - $width}]]
+        foreach rect $metal {
+            lassign $rect a b c d
+            lappend x_starts $a [expr {$c - $width}]
+            lappend y_starts $b [expr {$d - $width}]
+        }
+        set square {}
+        foreach sx [lsort -integer -unique $x_starts] {
+            if {$sx > $px0 || $sx + $width < $px1} continue
+            foreach sy [lsort -integer -unique $y_starts] {
+                if {$sy > $py0 || $sy + $width < $py1} continue
+                set box [list $sx $sy [expr {$sx + $width}] [expr {$sy + $width}]]
+                if {[covered $box $metal]} {
+                    set square $box
+                    break
+                }
+            }
+            if {[llength $square]} break
+        }
+        if {![llength $square]} {
+            lappend patches_kept [format "%s %s patch %dx%d at (%.3f %.3f)" [$net getName] $name \
+                [expr {$dx1 - $dx0}] [expr {$dy1 - $dy0}] [ord::dbu_to_microns $px0] [ord::dbu_to_microns $py0]]
+            continue
+        }
+        lassign $square sx0 sy0 sx1 sy1
+        set redrawn [lreplace $item 6 9 [expr {$sx0 - $x}] [expr {$sy0 - $y}] [expr {$sx1 - $x}] [expr {$sy1 - $y}]]
+        set items [lreplace $items [lsearch -exact $items $item] [lsearch -exact $items $item] $redrawn]
+        incr patches_redrawn
+        set changed 1
+    }
+    if {$changed} {
+        write_items $net $items
+    }
+}
+puts "$patches_redrawn notch fills drawn again as rule squares, [llength $patches_kept] kept"
+foreach line $patches_kept {
+    puts "kept: $line"
+}
+
 # WIDENING REPORT
 # A refused segment is named with the nearest shape that keeps it from the rule: a supply strap, a
 # signal net, another trunk net or a macro.
@@ -124,7 +189,7 @@ foreach entry $widened {
     incr count($name)
     incr length($name) $span
 }
-set report [open $eco_dir/widen_refused.txt w]
+set report [open $eco_dir/${widen_to}_refused.txt w]
 foreach entry $refused {
     lassign $entry net name span owner distance x0 y0 x1 y1
     incr refused_count($name)
@@ -155,10 +220,11 @@ foreach class [lsort [array names refused_class]] {
 
 # ROUTER CHECK
 detailed_route -check_only -no_timing -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $eco_dir/widen_drc.rpt
+    -output_drc $eco_dir/${widen_to}_drc.rpt
 
-save_stage trunk_eco/widen
+write_off_rule $trunk $eco_dir/${widen_to}_off_rule.txt
+save_stage trunk_eco/$widen_to
 
 # TIMING
-read_extraction $eco_dir/spef_widen
+read_extraction $eco_dir/spef_$widen_to
 eco_report

@@ -146,6 +146,76 @@ proc segment_box {item width} {
     return [list [expr {$x0 - $half}] [expr {$y0 - $ext0}] [expr {$x0 + $half}] [expr {$y1 + $ext1}]]
 }
 
+# The metal of a net on one layer, as rectangles: segments at their width, via pads and patches
+proc net_metal {items layer rule_width} {
+    set rects {}
+    foreach item $items {
+        lassign $item kind item_layer rule
+        switch $kind {
+            segment {
+                if {$item_layer ne $layer} continue
+                set width [expr {$rule eq "NULL" ? [$layer getWidth] : $rule_width}]
+                lappend rects [segment_box $item $width]
+            }
+            via {
+                lassign [lrange $item 4 6] x y via
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] eq $layer} {
+                        lappend rects [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                    }
+                }
+            }
+            patch {
+                if {$item_layer ne $layer} continue
+                lassign [lrange $item 4 end] x y dx0 dy0 dx1 dy1
+                lappend rects [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+            }
+        }
+    }
+    return $rects
+}
+
+# Whether a rectangle lies wholly within the union of rectangles
+proc covered {box rects} {
+    lassign $box x0 y0 x1 y1
+    set xs [list $x0 $x1]
+    set ys [list $y0 $y1]
+    foreach rect $rects {
+        lassign $rect a b c d
+        foreach x [list $a $c] {
+            if {$x > $x0 && $x < $x1} {
+                lappend xs $x
+            }
+        }
+        foreach y [list $b $d] {
+            if {$y > $y0 && $y < $y1} {
+                lappend ys $y
+            }
+        }
+    }
+    set xs [lsort -integer -unique $xs]
+    set ys [lsort -integer -unique $ys]
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set x [expr {([lindex $xs $i] + [lindex $xs $i+1]) / 2.0}]
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set y [expr {([lindex $ys $j] + [lindex $ys $j+1]) / 2.0}]
+            set inside 0
+            foreach rect $rects {
+                lassign $rect a b c d
+                if {$x > $a && $x < $c && $y > $b && $y < $d} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 # SHAPE INDEX
 # Every shape on the given layers, by owner (a net, or an obstruction), in buckets of 5 um: wires and
 # the pads of their vias, supply straps and their vias, macro pins and obstructions, block pins and
@@ -343,4 +413,29 @@ proc eco_report {} {
     report_tns -digits 3
     report_worst_slack -min -digits 3
     report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# OFF-RULE LIST
+# Every piece that the grade's check would list, not only its first 30, for the attempts' reports
+proc write_off_rule {nets file} {
+    set tech [ord::get_db_tech]
+    set channel [open $file w]
+    set shape [odb::dbShape]
+    foreach net $nets {
+        set areas [pin_areas $net 2.0]
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} continue
+            set layer [$shape getTechLayer]
+            set width [expr {min([$shape getDX], [$shape getDY])}]
+            if {[$layer getName] in {met4 met5} && $width >= 2 * [$layer getWidth]} continue
+            if {[inside_areas [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $areas]} continue
+            puts $channel [format "%s %s %.3f %.3f at %.3f %.3f %.3f %.3f" [$net getName] [$layer getName] \
+                [ord::dbu_to_microns [expr {max([$shape getDX], [$shape getDY])}]] [ord::dbu_to_microns $width] \
+                [ord::dbu_to_microns [$shape xMin]] [ord::dbu_to_microns [$shape yMin]] \
+                [ord::dbu_to_microns [$shape xMax]] [ord::dbu_to_microns [$shape yMax]]]
+        }
+    }
+    close $channel
 }

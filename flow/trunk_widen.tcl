@@ -28,10 +28,9 @@ puts "[llength $trunk] trunk nets, [llength $index_shapes] shapes on [join $trun
 
 # WIDEN IN PLACE
 # A default-width segment of a trunk net on met4 or met5 takes the rule where its widened rectangle
-# keeps the rule's spacing from every shape of another owner and the layer's spacing from the net's own
-# shapes that it does not touch. Where the full extension does not, an end on a via is tried flush with
-# the via's pad and an end on another segment of the net without extension. A met5 end short of the pad
-# leaves the pad's 1.42 um below the layer's least width.
+# keeps the rule's spacing from every shape of another owner. Where the full extension does not, an
+# end on a via is tried flush with the via's pad and an end on another segment of the net without
+# extension. A met5 end short of the pad leaves the pad's 1.42 um below the layer's least width.
 proc end_extensions {items item end} {
     set layer [lindex $item 1]
     set x [lindex $item [expr {$end ? 7 : 4}]]
@@ -58,6 +57,44 @@ proc end_extensions {items item end} {
     return [concat -1 [lsort -unique -integer -decreasing $extensions]]
 }
 
+proc item_boxes {item} {
+    lassign $item kind layer rule
+    switch $kind {
+        segment {
+            set width [expr {$rule eq "NULL" ? [$layer getWidth] : [$rule getWidth]}]
+            return [list [list $layer [segment_box $item $width]]]
+        }
+        via {
+            lassign [lrange $item 4 6] x y via
+            set boxes {}
+            foreach box [$via getBoxes] {
+                lappend boxes [list [$box getTechLayer] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]]
+            }
+            return $boxes
+        }
+        patch {
+            lassign [lrange $item 4 end] x y dx0 dy0 dx1 dy1
+            return [list [list $layer [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]]]
+        }
+    }
+}
+
+proc box_distance {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {hypot(max(0, $bx0 - $ax1, $ax0 - $bx1), max(0, $by0 - $ay1, $ay0 - $by1))}]
+}
+
+# The rectangle between two that do not touch
+proc gap_box {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    lassign [lsort -integer [list [expr {max($ax0, $bx0)}] [expr {min($ax1, $bx1)}]]] x0 x1
+    lassign [lsort -integer [list [expr {max($ay0, $by0)}] [expr {min($ay1, $by1)}]]] y0 y1
+    return [list $x0 $y0 $x1 $y1]
+}
+
 set widened {}
 set refused {}
 set near_pins 0
@@ -68,7 +105,9 @@ foreach net $trunk {
         continue
     }
     set areas [pin_areas $net $pin_reach]
-    set changed 0
+
+    # other owners
+    set candidates {}
     foreach item $items {
         lassign $item kind layer rule
         if {$kind ne "segment" || $rule ne "NULL" || [$layer getName] ni $trunk_layers} continue
@@ -77,39 +116,85 @@ foreach net $trunk {
             incr near_pins
             continue
         }
-        set span [expr {abs([lindex $item 7] - [lindex $item 4]) + abs([lindex $item 8] - [lindex $item 5])}]
-        set done 0
+        set trials {}
         foreach ext0 [end_extensions $items $item 0] {
             foreach ext1 [end_extensions $items $item 1] {
                 set trial [lreplace $item 2 2 $layer_rule($name)]
                 set trial [lreplace $trial 6 6 $ext0]
                 set trial [lreplace $trial 9 9 $ext1]
                 set box [segment_box $trial $rule_width($name)]
-                set found [index_conflicts $name {*}$box [$net getName] $rule_spacing($name) [$layer getSpacing]]
+                set found [index_conflicts $name {*}$box [$net getName] $rule_spacing($name)]
                 if {![llength $found]} {
-                    set done 1
-                    break
-                }
-                if {![info exists first_found]} {
+                    lappend trials $trial
+                } elseif {![info exists first_found]} {
                     set first_found $found
                 }
             }
-            if {$done} break
         }
-        if {$done} {
-            set items [lreplace $items [lsearch -exact $items $item] [lsearch -exact $items $item] $trial]
-            index_add $name {*}$box [$net getName]
-            lappend widened [list [$net getName] $name $span]
-            set changed 1
+        set position [lsearch -exact $items $item]
+        if {[llength $trials]} {
+            set items [lreplace $items $position $position [lindex $trials 0]]
+            dict set candidates $position [list $item [lrange $trials 1 end]]
         } else {
-            lappend refused [list [$net getName] $name $span {*}[lindex $first_found 0] \
-                [lindex $item 4] [lindex $item 5] [lindex $item 7] [lindex $item 8]]
+            lappend refused [list [$net getName] $name {*}[lindex $first_found 0] $item]
         }
         unset -nocomplain first_found
     }
-    if {$changed} {
-        write_items $net $items
+
+    # own metal
+    # Two rectangles of the net's metal on a layer, one of them widened, that come closer than the
+    # layer's spacing, with the gap between them not filled by other metal of the net, are a fault.
+    # The widened segment of the two takes its next extensions that keep the rule's spacing, or else
+    # the default width again, until no fault is left. Bridging such a gap at a jog would close a ring
+    # of wire through the jog's via stack, which the router counts as a wiring fault.
+    while {[dict size $candidates]} {
+        set fault {}
+        foreach name $trunk_layers {
+            set layer [$tech findLayer $name]
+            set rects {}
+            for {set position 0} {$position < [llength $items]} {incr position} {
+                foreach entry [item_boxes [lindex $items $position]] {
+                    if {[lindex $entry 0] eq $layer} {
+                        lappend rects [list $position [lindex $entry 1]]
+                    }
+                }
+            }
+            set metal [lmap rect $rects { lindex $rect 1 }]
+            for {set i 0} {$i < [llength $rects] && ![llength $fault]} {incr i} {
+                for {set j [expr {$i + 1}]} {$j < [llength $rects]} {incr j} {
+                    set first [lindex $rects $i 0]
+                    set second [lindex $rects $j 0]
+                    if {![dict exists $candidates $first] && ![dict exists $candidates $second]} continue
+                    set distance [box_distance [lindex $rects $i 1] [lindex $rects $j 1]]
+                    if {$distance == 0 || $distance >= [$layer getSpacing]} continue
+                    if {[covered [gap_box [lindex $rects $i 1] [lindex $rects $j 1]] $metal]} continue
+                    set fault [list $layer [expr {[dict exists $candidates $second] ? $second : $first}] $distance]
+                    break
+                }
+            }
+            if {[llength $fault]} break
+        }
+        if {![llength $fault]} break
+        lassign $fault layer position distance
+        lassign [dict get $candidates $position] original trials
+        if {[llength $trials]} {
+            set items [lreplace $items $position $position [lindex $trials 0]]
+            dict set candidates $position [list $original [lrange $trials 1 end]]
+            continue
+        }
+        set items [lreplace $items $position $position $original]
+        dict unset candidates $position
+        lappend refused [list [$net getName] [$layer getName] [$net getName] [expr {round($distance)}] $original]
     }
+    if {![dict size $candidates]} continue
+
+    foreach position [dict keys $candidates] {
+        set item [lindex $items $position]
+        set name [[lindex $item 1] getName]
+        index_add $name {*}[lindex [item_boxes $item] 0 1] [$net getName]
+        lappend widened [list [$net getName] $name $item]
+    }
+    write_items $net $items
 }
 
 # NOTCH FILLS
@@ -176,7 +261,10 @@ foreach line $patches_kept {
 
 # WIDENING REPORT
 # A refused segment is named with the nearest shape that keeps it from the rule: a supply strap, a
-# signal net, another trunk net or a macro.
+# signal net, another trunk net, a macro or the net's own metal.
+proc span {item} {
+    return [expr {abs([lindex $item 7] - [lindex $item 4]) + abs([lindex $item 8] - [lindex $item 5])}]
+}
 set trunk_names [lmap net $trunk { $net getName }]
 foreach name $trunk_layers {
     set count($name) 0
@@ -185,16 +273,18 @@ foreach name $trunk_layers {
     set refused_length($name) 0
 }
 foreach entry $widened {
-    lassign $entry net name span
+    lassign $entry net name item
     incr count($name)
-    incr length($name) $span
+    incr length($name) [span $item]
 }
 set report [open $eco_dir/${widen_to}_refused.txt w]
 foreach entry $refused {
-    lassign $entry net name span owner distance x0 y0 x1 y1
+    lassign $entry net name owner distance item
     incr refused_count($name)
-    incr refused_length($name) $span
-    if {$owner in {VPWR VGND}} {
+    incr refused_length($name) [span $item]
+    if {$owner eq $net} {
+        set class "own metal"
+    } elseif {$owner in {VPWR VGND}} {
         set class "supply strap"
     } elseif {$owner in $trunk_names} {
         set class "trunk net"
@@ -204,8 +294,9 @@ foreach entry $refused {
         set class "signal net"
     }
     incr refused_class($class)
-    puts $report [format "%s %s %.2f um at (%.2f %.2f)-(%.2f %.2f): %s %s at %.3f um" $net $name \
-        [ord::dbu_to_microns $span] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
+    lassign [lrange $item 4 end] x0 y0 ext0 x1 y1 ext1
+    puts $report [format "%s %s %.2f um at (%.2f %.2f)-(%.2f %.2f): %s, %s at %.3f um" $net $name \
+        [ord::dbu_to_microns [span $item]] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
         [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] $class $owner [ord::dbu_to_microns $distance]]
 }
 close $report
@@ -215,7 +306,7 @@ foreach name $trunk_layers {
         [ord::dbu_to_microns $length($name)] $refused_count($name) [ord::dbu_to_microns $refused_length($name)]]
 }
 foreach class [lsort [array names refused_class]] {
-    puts "refused beside a $class: $refused_class($class)"
+    puts "refused beside $class: $refused_class($class)"
 }
 
 # ROUTER CHECK

@@ -154,7 +154,7 @@ proc net_metal {items layer rule_width} {
         switch $kind {
             segment {
                 if {$item_layer ne $layer} continue
-                set width [expr {$rule eq "NULL" ? [$layer getWidth] : $rule_width}]
+                set width [expr {$rule eq "NULL" ? [$layer getWidth] : [$rule getWidth]}]
                 lappend rects [segment_box $item $width]
             }
             via {

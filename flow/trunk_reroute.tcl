@@ -2,8 +2,11 @@ source flow/settings.tcl
 source flow/stage.tcl
 source flow/trunk_wires.tcl
 
+# From the in-place repair unless TRUNK_FROM names another stage database; TRUNK_TO names the result.
+set reroute_from [expr {[info exists ::env(TRUNK_FROM)] ? $::env(TRUNK_FROM) : "trunk_eco/widen"}]
+set reroute_to [expr {[info exists ::env(TRUNK_TO)] ? $::env(TRUNK_TO) : "reroute"}]
 set ::clock_tree_built 1
-open_stage trunk_eco/widen func $corners
+open_stage $reroute_from func $corners
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_trunk_layers
 set block [ord::get_db_block]
 set eco_dir $build_dir/trunk_eco
@@ -11,9 +14,9 @@ set eco_dir $build_dir/trunk_eco
 # NETS OFF THE RULE
 # Those trunk nets that the in-place repair left with wire off the rule, by the check's own test
 set trunk [trunk_nets]
-write_off_rule $trunk $eco_dir/reroute_before.txt
+write_off_rule $trunk $eco_dir/${reroute_to}_before.txt
 set names {}
-set channel [open $eco_dir/reroute_before.txt]
+set channel [open $eco_dir/${reroute_to}_before.txt]
 while {[gets $channel line] >= 0} {
     lappend names [lindex $line 0]
 }
@@ -31,11 +34,11 @@ foreach net $nets {
 }
 global_route -end_incremental
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $eco_dir/reroute_drc.rpt {*}[hook first_nets $nets]
+    -output_drc $eco_dir/${reroute_to}_drc.rpt {*}[hook first_nets $nets]
 
-write_off_rule $trunk $eco_dir/reroute_off_rule.txt
-save_stage trunk_eco/reroute
+write_off_rule $trunk $eco_dir/${reroute_to}_off_rule.txt
+save_stage trunk_eco/$reroute_to
 
 # TIMING
-read_extraction $eco_dir/spef_reroute
+read_extraction $eco_dir/spef_$reroute_to
 eco_report

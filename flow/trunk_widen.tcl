@@ -199,10 +199,12 @@ foreach net $trunk {
 
 # NOTCH FILLS
 # The router fills the notch between a via pad and a rule wire with a patch 0.03 um wide, which the
-# check takes for wire off the rule. Such a patch is drawn again as a square of the rule's width that
-# holds it and lies within the net's own metal besides it, so no metal is added or moved; a patch
-# with no such square stays as it is.
+# check takes for wire off the rule. A patch that widened wire now covers goes, since the router
+# reports a patch within other metal as loose. Any other is drawn again as a square of the rule's
+# width that holds it and lies within the net's own metal besides it, so no metal is added or moved;
+# a patch with no such square stays as it is.
 set patches_redrawn 0
+set patches_dropped 0
 set patches_kept {}
 foreach net $trunk {
     set items [wire_items $net]
@@ -217,6 +219,13 @@ foreach net $trunk {
         lassign [lrange $item 4 end] x y dx0 dy0 dx1 dy1
         set patch [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
         if {min($dx1 - $dx0, $dy1 - $dy0) >= $width || [inside_areas {*}$patch $areas]} continue
+        set position [lsearch -exact $items $item]
+        if {[covered $patch [net_metal [lreplace $items $position $position] $layer $width]]} {
+            set items [lreplace $items $position $position]
+            incr patches_dropped
+            set changed 1
+            continue
+        }
         set metal [net_metal $items $layer $width]
         lassign $patch px0 py0 px1 py1
         set x_starts [list $px0 [expr {$px1 - $width}]]
@@ -254,7 +263,8 @@ foreach net $trunk {
         write_items $net $items
     }
 }
-puts "$patches_redrawn notch fills drawn again as rule squares, [llength $patches_kept] kept"
+puts "$patches_redrawn notch fills drawn again as rule squares, $patches_dropped dropped under widened wire,\
+    [llength $patches_kept] kept"
 foreach line $patches_kept {
     puts "kept: $line"
 }

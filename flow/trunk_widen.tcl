@@ -26,6 +26,91 @@ set trunk [trunk_nets]
 index_block $trunk_layers
 puts "[llength $trunk] trunk nets, [llength $index_shapes] shapes on [join $trunk_layers { and }]"
 
+# MET5 JOGS
+# Two met5 runs of a net on neighbouring tracks, joined by a short met4 jog and two via4 and nothing
+# else, one of them at the default width, cannot both take the rule: 3.2 um wide on tracks 3.4 um
+# apart they leave a gap of 0.2 um. The jog is drawn on met5 instead, as a rule segment across from
+# one run's end to the other's, and the met4 piece and its vias go; a bridge beside the via stack
+# would close a ring of wire. The router draws such jogs itself where it has room.
+proc items_at {items layer x y} {
+    set found {}
+    for {set position 0} {$position < [llength $items]} {incr position} {
+        set item [lindex $items $position]
+        lassign $item kind item_layer
+        if {$kind eq "via"} {
+            lassign [lrange $item 4 6] via_x via_y via
+            if {$via_x == $x && $via_y == $y && $layer in [list [$via getBottomLayer] [$via getTopLayer]]} {
+                lappend found $position
+            }
+        } elseif {$kind eq "segment" && $item_layer eq $layer} {
+            lassign [lrange $item 4 end] x0 y0 ext0 x1 y1 ext1
+            if {($x0 == $x && $y0 == $y) || ($x1 == $x && $y1 == $y)} {
+                lappend found $position
+            }
+        }
+    }
+    return $found
+}
+
+set met4 [$tech findLayer met4]
+set met5 [$tech findLayer met5]
+set jog_limit [expr {2 * [$met5 getPitch]}]
+set jogs 0
+foreach net $trunk {
+    set items [wire_items $net]
+    if {![llength $items]} continue
+    set redrawn 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        for {set position 0} {$position < [llength $items]} {incr position} {
+            set item [lindex $items $position]
+            lassign $item kind layer rule type x0 y0 ext0 x1 y1 ext1
+            if {$kind ne "segment" || $layer ne $met4 || $x0 != $x1 || abs($y1 - $y0) > $jog_limit} continue
+            set removed [list $position]
+            set runs 0
+            set default_runs 0
+            foreach y [list $y0 $y1] {
+                set lower [items_at $items $met4 $x0 $y]
+                set upper [items_at $items $met5 $x0 $y]
+                set vias [lsearch -all -index 0 [lmap p $lower { lindex $items $p }] via]
+                if {[llength $lower] != 2 || [llength $vias] != 1} break
+                set via [lindex $lower [lindex $vias 0]]
+                if {[[lindex $items $via 6] getTopLayer] ne $met5} break
+                set segments [lmap p $upper { expr {[lindex $items $p 0] eq "segment" ? $p : [continue]} }]
+                if {[llength $segments] != 1} break
+                set run [lindex $items [lindex $segments 0]]
+                if {[lindex $run 5] != [lindex $run 8]} break
+                if {[lindex $run 2] eq "NULL"} {
+                    incr default_runs
+                }
+                lappend removed $via
+                incr runs
+            }
+            if {$runs != 2 || !$default_runs} continue
+            set jog [list segment $met5 $layer_rule(met5) $type $x0 $y0 0 $x1 $y1 0]
+            set box [segment_box $jog $rule_width(met5)]
+            if {[llength [index_conflicts met5 {*}$box [$net getName] $rule_spacing(met5)]]} continue
+            set kept {}
+            for {set other 0} {$other < [llength $items]} {incr other} {
+                if {$other ni $removed} {
+                    lappend kept [lindex $items $other]
+                }
+            }
+            set items [linsert $kept 0 $jog]
+            index_add met5 {*}$box [$net getName]
+            incr jogs
+            set redrawn 1
+            set changed 1
+            break
+        }
+    }
+    if {$redrawn} {
+        write_items $net $items
+    }
+}
+puts "$jogs met4 jogs between met5 runs drawn on met5"
+
 # WIDEN IN PLACE
 # A default-width segment of a trunk net on met4 or met5 takes the rule where its widened rectangle
 # keeps the rule's spacing from every shape of another owner. Where the full extension does not, an

@@ -305,13 +305,13 @@ foreach net $trunk {
         set patch [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
         if {min($dx1 - $dx0, $dy1 - $dy0) >= $width || [inside_areas {*}$patch $areas]} continue
         set position [lsearch -exact $items $item]
-        if {[covered $patch [net_metal [lreplace $items $position $position] $layer $width]]} {
+        if {[covered $patch [net_metal [lreplace $items $position $position] $layer]]} {
             set items [lreplace $items $position $position]
             incr patches_dropped
             set changed 1
             continue
         }
-        set metal [net_metal $items $layer $width]
+        set metal [net_metal $items $layer]
         lassign $patch px0 py0 px1 py1
         set x_starts [list $px0 [expr {$px1 - $width}]]
         set y_starts [list $py0 [expr {$py1 - $width}]]

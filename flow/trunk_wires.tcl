@@ -147,7 +147,7 @@ proc segment_box {item width} {
 }
 
 # The metal of a net on one layer, as rectangles: segments at their width, via pads and patches
-proc net_metal {items layer rule_width} {
+proc net_metal {items layer} {
     set rects {}
     foreach item $items {
         lassign $item kind item_layer rule
@@ -329,9 +329,8 @@ proc index_block {layers} {
     }
 }
 
-# Shapes closer than the spacing to a rectangle, {owner distance} each, nearest first: those of other
-# owners, and those of the same owner that it does not touch but comes nearer to than own_spacing.
-proc index_conflicts {layer x0 y0 x1 y1 owner spacing {own_spacing 0}} {
+# Shapes of other owners closer than the spacing to a rectangle, {owner distance} each, nearest first
+proc index_conflicts {layer x0 y0 x1 y1 owner spacing} {
     global index_bucket index_shapes index_grid
     set found {}
     set seen {}
@@ -345,11 +344,7 @@ proc index_conflicts {layer x0 y0 x1 y1 owner spacing {own_spacing 0}} {
                 set dx [expr {max(0, $a - $x1, $x0 - $c)}]
                 set dy [expr {max(0, $b - $y1, $y0 - $d)}]
                 set distance [expr {hypot($dx, $dy)}]
-                if {$shape_owner eq $owner} {
-                    if {$distance > 0 && $distance < $own_spacing} {
-                        lappend found [list $shape_owner [expr {round($distance)}]]
-                    }
-                } elseif {$distance < $spacing} {
+                if {$shape_owner ne $owner && $distance < $spacing} {
                     lappend found [list $shape_owner [expr {round($distance)}]]
                 }
             }

@@ -96,6 +96,12 @@ every corner.
      - 309.6
      - +0.076 / +0.072
      - 0.385, 0.570
+   * - again: 61 nets and 99 neighbours, then widen (reroute_nb2_widen)
+     - 230, 109
+     - 131.4 / 232.3
+     - 194.5
+     - +0.033 / +0.072
+     - 0.388, 0.548
    * - reroute_jogs: reroute of 95 nets, then widen with every met5 jog
      - 106
      - 173.8 / 353.4
@@ -107,8 +113,10 @@ reroute_jogs has the fewest wires. Its routing was run by df372b7's script on
 821ce9c's widening, and its widening before da8bf16 limited the met5 jogs to
 runs with one at the default width (55 jogs drawn, where the committed script
 draws 3 to 6 a run); that routing was overwritten later, so the committed
-scripts do not rebuild it exactly. The route with neighbours
-(reroute_nb_widen) comes from the committed scripts and has the best setup.
+scripts do not rebuild it exactly. The routes with neighbours come from the
+committed scripts: reroute_nb_widen has the best setup, and a second such
+round (reroute_nb2_widen) the least wire off the rule, 558 um, at 41 ps less
+setup.
 
 Findings
 --------

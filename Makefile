@@ -20,7 +20,7 @@ CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
 STAGE_COMMON := flow/settings.tcl flow/stage.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) $(GRADE_FILES) $(FLOW_LIBS)
 
 .PHONY: ci all grade synth floorplan macros taps pdn pins scan_swap place scan_stitch detail_place \
-        cts cts_repair shift_repair global_route detail_route fill eco final views handoff handoff-check edge-drop clock-report check-routed signoff \
+        cts cts_repair shift_repair global_route detail_route fill eco final views handoff handoff-check edge-drop trunk-widen trunk-reroute clock-report check-routed signoff \
         check-floorplan early picture versions clean-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -226,6 +226,22 @@ handoff-check: handoff
 			CHECK_NETLIST=$(HANDOFF_DIR)/rxdsp.v CHECK_CORNER=$$corner); \
 	done; done; \
 	exit $$status
+
+# CLOCK-TRUNK ECO TRIALS
+# Repairs of the trunk nets' routed wires, recorded in runs/20_trunk_eco.rst and not part of the
+# released flow. Each writes a database under build/rxdsp/trunk_eco and is judged by the trunk check.
+TRUNK_ECO_DIR := $(BUILD_DIR)/trunk_eco
+trunk-widen: $(BUILD_DIR)/16_eco.odb
+	@mkdir -p $(TRUNK_ECO_DIR)
+	TRUNK_FROM=16_eco TRUNK_TO=widen $(call lay_out,flow/trunk_widen.tcl) > $(LOG_DIR)/trunk_widen.log 2>&1
+	-$(MAKE) grade-trunk LAYOUT=$(TRUNK_ECO_DIR)/widen.odb CHECK_DIR=$(TRUNK_ECO_DIR)/checks_widen
+
+trunk-reroute: trunk-widen
+	TRUNK_FROM=trunk_eco/widen TRUNK_TO=reroute TRUNK_NEIGHBOURS=1 $(call lay_out,flow/trunk_reroute.tcl) \
+		> $(LOG_DIR)/trunk_reroute.log 2>&1
+	TRUNK_FROM=trunk_eco/reroute TRUNK_TO=reroute_widen $(call lay_out,flow/trunk_widen.tcl) \
+		> $(LOG_DIR)/trunk_reroute_widen.log 2>&1
+	-$(MAKE) grade-trunk LAYOUT=$(TRUNK_ECO_DIR)/reroute_widen.odb CHECK_DIR=$(TRUNK_ECO_DIR)/checks_reroute_widen
 
 # DROP FROM THE EDGE PINS
 # Sign-off's drop analysis again, fed at the met5 supply pins on the west and east edges alone, where

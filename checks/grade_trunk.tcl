@@ -95,6 +95,125 @@ foreach entry $trunk {
     }
 }
 
+# SPACING
+# A wire at the rule's width also needs twice the layer's spacing to every shape of another net on its
+# layer: wires, via pads, supply straps, pins and macro obstructions. Pin access within pin_reach is
+# exempt, and narrower wire has failed already.
+set bucket [ord::microns_to_dbu 20.0]
+foreach layer $trunk_layers {
+    set least_spacing($layer) [expr {2 * [[$tech findLayer $layer] getSpacing]}]
+}
+proc index_shape {layer x0 y0 x1 y1 owner} {
+    global bucket index trunk_layers
+    if {$layer ni $trunk_layers} return
+    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+        for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+            lappend index($layer,$i,$j) [list $x0 $y0 $x1 $y1 $owner]
+        }
+    }
+}
+proc index_via {via x y owner} {
+    set frame [$via getBBox]
+    set dx [expr {$x - [$frame xMin]}]
+    set dy [expr {$y - [$frame yMin]}]
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq "NULL"} continue
+        index_shape [[$box getTechLayer] getName] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+            [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}] $owner
+    }
+}
+foreach net [$block getNets] {
+    set owner [$net getName]
+    if {[$net isSpecial]} {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [$box getTechLayer] ne "NULL"} {
+                    index_shape [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $owner
+                }
+            }
+        }
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            if {[$shape getTechVia] ne "NULL"} {
+                index_via [$shape getTechVia] [$shape xMin] [$shape yMin] $owner
+            }
+        } else {
+            index_shape [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $owner
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+        set owner [expr {[$iterm getNet] eq "NULL" ? "pin [$inst getName]/[[$iterm getMTerm] getName]" : [[$iterm getNet] getName]}]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq "NULL"} continue
+                set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                $transform apply $rect
+                index_shape [[$box getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $owner
+            }
+        }
+    }
+    foreach box [[$inst getMaster] getObstructions] {
+        if {[$box getTechLayer] eq "NULL"} continue
+        set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        $transform apply $rect
+        index_shape [[$box getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] \
+            "obstruction of [$inst getName]"
+    }
+}
+
+set crowded {}
+foreach entry $trunk {
+    lassign $entry name net clocks
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set areas [pin_areas $net $pin_reach]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} continue
+        set layer [[$shape getTechLayer] getName]
+        if {$layer ni $trunk_layers || [near_pin $shape $areas]} continue
+        if {min([$shape getDX], [$shape getDY]) < $least_width($layer)} continue
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        set reach $least_spacing($layer)
+        set closest {}
+        for {set i [expr {($x0 - $reach) / $bucket}]} {$i <= ($x1 + $reach) / $bucket} {incr i} {
+            for {set j [expr {($y0 - $reach) / $bucket}]} {$j <= ($y1 + $reach) / $bucket} {incr j} {
+                if {![info exists index($layer,$i,$j)]} continue
+                foreach other $index($layer,$i,$j) {
+                    lassign $other ox0 oy0 ox1 oy1 owner
+                    if {$owner eq $name} continue
+                    set gap_x [expr {max(0, max($x0, $ox0) - min($x1, $ox1))}]
+                    set gap_y [expr {max(0, max($y0, $oy0) - min($y1, $oy1))}]
+                    set gap [expr {hypot($gap_x, $gap_y)}]
+                    if {$gap < $reach && ($closest eq "" || $gap < [lindex $closest 0])} {
+                        set closest [list $gap $owner]
+                    }
+                }
+            }
+        }
+        if {$closest ne ""} {
+            lassign $closest gap owner
+            set close($layer) [expr {[info exists close($layer)] ? $close($layer) + 1 : 1}]
+            lappend crowded [format "%s (%s): %.2f um on %s at (%.1f, %.1f), %.3f um from %s, rule %.2f um" $name \
+                $clocks [ord::dbu_to_microns [expr {max($x1 - $x0, $y1 - $y0)}]] $layer [ord::dbu_to_microns $x0] \
+                [ord::dbu_to_microns $y0] [expr {$gap / [$block getDbUnitsPerMicron]}] $owner [ord::dbu_to_microns $reach]]
+        }
+    }
+}
+
 puts "[llength $trunk] clock trunk nets ([join [lmap {clock count} [array get per_clock] { string cat "$clock $count" }] {, }]), $leaves leaf nets"
 foreach layer $trunk_layers {
     puts [format "%s: %.1f um at double width or more" $layer $length($layer)]
@@ -107,11 +226,17 @@ if {![llength $trunk]} {
     puts "CLOCK TRUNK: FAIL, no trunk nets: the layout has no clock tree"
     exit 1
 }
+foreach layer [lsort [array names close]] {
+    puts [format "%s: %d wires within the rule's spacing of another net" $layer $close($layer)]
+}
 foreach failure [lrange $failures 0 29] {
     puts "FAIL: $failure"
 }
-if {[llength $failures]} {
-    puts "CLOCK TRUNK: FAIL, [llength $failures] wires off the rule"
+foreach failure [lrange $crowded 0 29] {
+    puts "FAIL: $failure"
+}
+if {[llength $failures] || [llength $crowded]} {
+    puts "CLOCK TRUNK: FAIL, [llength $failures] wires off the rule, [llength $crowded] within the rule's spacing of another net"
     exit 1
 }
-puts "CLOCK TRUNK: PASS, every wire on [join $trunk_layers { or }] at double width"
+puts "CLOCK TRUNK: PASS, every wire on [join $trunk_layers { or }] at double width and spacing"

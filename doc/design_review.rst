@@ -7,8 +7,8 @@ with a failing case, and the plan was fixed before the RTL was written. A
 second reading of the plan later added the cases marked SR. The clock plan
 was revised after the first full pass, and a review of the revised plan added
 the cases marked CR, which refine DR-6. Their fixes are in the
-specification's clock tree section and in the released layout (run L,
-commit 878fcf0). A row stays open until the test or run named in it passes.
+specification's clock tree section and in the layout of version 1.0 (runs L
+and N, commits 878fcf0 and 76e6f3b). A row stays open until the test or run named in it passes.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ commit 878fcf0). A row stays open until the test or run named in it passes.
        compare, select.
      - placed timing of the loop at ss_100C_1v60; bench run
        ``workload``, bit-exact against the model
-     - pass (run C: sign-off slack 45 of 45; bench bit-exact)
+     - pass (runs C and N: sign-off slack 45 of 45; bench bit-exact)
    * - DR-2
      - ``reg_addr`` arrives 18 ns after ``clk_reg`` and was captured by a
        ``clk_sym`` flop under a 9.615 ns crossing bound (about -8.4 ns).
@@ -44,7 +44,7 @@ commit 878fcf0). A row stays open until the test or run named in it passes.
        domains meet only flop to flop under the one-period bound.
      - sign-off timing on the ``reg_`` ports and crossing bounds; bench run
        ``registers``
-     - pass (run C: slack, constrained; bench registers)
+     - pass (runs C and N: slack, constrained; bench registers)
    * - DR-3
      - With adaptation off or decimated by 128 a group's clock gate is
        closed, and a register write or a window slide to the group is lost.
@@ -73,7 +73,7 @@ commit 878fcf0). A row stays open until the test or run named in it passes.
        ``clk_sym`` input with its own budget and a buffered tree.
      - sign-off timing in the shift mode; scan shift simulation of the
        netlist
-     - pass (run C: shift-mode slack; own scan-shift check)
+     - pass (runs C and N: shift-mode slack; own scan-shift check)
    * - DR-6
      - A register near (2700, 1400) um is about 4.2 mm of tree from the
        southwest pin. Buffers every 400 um cost about 1 ns a millimetre under
@@ -126,7 +126,8 @@ commit 878fcf0). A row stays open until the test or run named in it passes.
      - met5 supply pins on all four sides, met4 straps through the SRAM gaps
        and the southwest opening, widths derived with the ring's drop.
      - sign-off static IR drop on both rails
-     - pass (run C: 0.68% static drop on each rail)
+     - pass (run C: 0.68% static drop on each rail; run N: 0.78%, and
+       0.83% fed at the west and east pins alone)
    * - DR-11
      - An instance derate replaces the design's, so the SRAMs were timed at
        1.10 rather than 1.10 x 1.08 at the slow corner.
@@ -135,7 +136,7 @@ commit 878fcf0). A row stays open until the test or run named in it passes.
        corner, 1.10 late and 0.90 early elsewhere.
      - sign-off constraints check (``sdc``); survivor read path at the slow
        corner
-     - pass (run C: sdc check)
+     - pass (runs C and N: sdc check)
    * - SR-1
      - ``-p2 e(n-2)`` contains ``+p2 g2 a(n-4)``, so the expanded metric is
        ``(X + c a(n-4))^2``. With ``p2 = g2 = 0.5`` and no noise the plan's
@@ -232,7 +233,10 @@ commit 878fcf0). A row stays open until the test or run named in it passes.
        met4 and met5 and routed first, run L leaves 468 wires off the rule:
        met4 and met5 at the default width beside the vias where rule
        branches join (1.6 mm), jogs on met1 to met3 to pins beyond the 2 um
-       reach (0.7 mm) and notch fills (runs/17, runs/19)
+       reach (0.7 mm) and notch fills (runs/17, runs/19); repairs of the
+       routed wires reach 239 to 106 wires and are not in the layout
+       (runs/20); the check as extended after 1.0 also finds 11 met5 line
+       ends within the rule's spacing
    * - CR-3
      - The revised budget does not close. A gated register near (2500, 600)
        um is reached from the root at (1257, 910) um through six

@@ -30,6 +30,13 @@ Scripts
   beyond 2 um, the free met4 rule tracks within reach, or what holds them and
   how far its cell would have to move.
 
+``make trunk-widen`` runs the in-place repair on build/rxdsp/16_eco.odb
+and the trunk check on its result; ``make trunk-reroute`` then routes the
+nets off the rule again with their neighbours and widens after it. On a
+copy of run L's build, ``make trunk-widen`` at commit b32ddaa gave the 239
+wires of the table below, and ``make trunk-reroute`` after it gave
+reroute_nb_widen's 122 wires and setup +0.076 ns, with no router marker.
+
 Results
 -------
 
@@ -149,3 +156,14 @@ No attempt passes the trunk check. The fixes that remain are rule vias and
 landing pads at the joins, met5 tracks cleared of strap neighbours, and pin
 access to the free tracks that the survey lists, none of which the router
 does by its own settings.
+
+The figures above are from the trunk check of version 1.0, which measures
+width and layer. Commit fbea7f4 adds the rule's spacing to it; on widen it
+then finds 11 more wires (the 11 met5 line ends that run L's layout also
+has) and on reroute_nb_widen none.
+
+Not run on any of these databases: sign-off, so neither the deck's DRC
+nor LVS, the routed checks in the shift mode, scan shift, reset-X and
+equivalence. "No router marker" is the router's own check. The released
+layout therefore keeps the router's wires, and the trunk item stays
+listed with run L's 468 wires.

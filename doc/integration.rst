@@ -9,11 +9,13 @@ the folder that ``make handoff`` writes, build/rxdsp/handoff/. These notes
 give what the chip needs from the block and what the block needs from the
 chip.
 
-The figures below are from run L, ``make signoff SIGNOFF_FLAGS=--record``
-on a fresh clone of commit 878fcf0 (runs record "Release 1.0"), and from the
-hand-off views written from run L's routed database, unless a table or
-paragraph names run H (commit 2421640), an earlier layout with the tool's
-clock tree. Each table names its source.
+The block is version 1.0, commit 76e6f3b. The figures below are from run L,
+``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 878fcf0,
+and from the hand-off views written from run L's routed database. Run N,
+the release build of 76e6f3b from an empty build folder, made the same final
+DEF and repeated run L's sign-off figures (runs record "Release 1.0"). A
+table or paragraph that names run H (commit 2421640) refers to an earlier
+layout with the tool's clock tree. Each table names its source.
 
 Hand-off set
 ------------
@@ -297,9 +299,11 @@ VPWR and VGND inside. The supply pins are all on met5:
 The abstract obstructs met5 over the whole block, so the chip's grid joins
 the block at the pins on the west and east edges, where it meets the end
 of every strap. The north and south pins lie inside the obstruction, and the
-VPWR ones behind the VGND ring. Sign-off's drop analysis took all 258 pin
-shapes as ideal sources. A grid fed from the west and east pins alone has
-not been analysed.
+VPWR ones behind the VGND ring. Sign-off's drop analysis takes all 258 pin
+shapes as ideal sources and finds 14.0 mV (0.78%) on each rail. Fed at the
+50 west and east pins of each net alone (``make edge-drop``), the block
+drops 14.9 mV (0.83%) at 279.7 mW with 8 mW a SRAM. The limit of 2% is
+shared with the chip's grid, which then has 1.2 points of the supply.
 
 Clocks
 ------
@@ -673,9 +677,12 @@ Run L ends SIGNOFF PASS, which covers timing in both modes at every corner
 (setup +0.074 ns at ss_100C_1v60, hold +0.097 ns), the electrical
 limits, constraints, clocks, DRC, LVS, antennas, the drop, equivalence,
 bench, coverage, mutants and the faults of the own checks. The project's
-own checks pass except the clock-trunk rule. The release run
-(``signoff run --release``) has not been run yet; it will fail on that
-listed item (runs record "Release 1.0"). The project overview (QUABBIN-RXDSP, section "Targets and
+own checks pass except the clock-trunk rule, so the block is not signed
+off. Run N repeated the sign-off on a fresh clone of version 1.0, and its
+release run (``signoff run --release``) ended SIGNOFF PASS with 31 checks
+(runs record "Release 1.0"). The command does not measure the clock-trunk
+rule, and its release bars do not read the project's own pending row for
+it, so that pass does not cover the rule. The project overview (QUABBIN-RXDSP, section "Targets and
 results") gives every figure.
 
 Pending (signoff/pending):
@@ -685,12 +692,17 @@ Pending (signoff/pending):
   nets are off it: met4 and met5 at the default width beside the vias where
   rule branches join, jogs on met1 to met3 to pins with no rule track
   within 2 um, and notch fills. The tree meets the 4.5 ns insertion cap
-  and the 0.6 ns skew (4.153 and 0.579 ns at ss).
+  and the 0.6 ns skew (4.153 and 0.579 ns at ss). The trunk check as
+  extended after 1.0 also measures the rule's spacing and finds 11 more
+  wires: met5 line ends of two trunk nets on one track, 2.32 um apart
+  against 3.2. Scripted repairs of the
+  routed wires reach 239 to 106 wires off the rule but do not pass, and
+  are not in the delivered layout (runs record "Clock-trunk ECO on the
+  routed layout").
 
 Not checked:
 
 - Layer density (sign-off's DRC notes it is not checked).
-- The drop with the chip's grid joined at the west and east pins alone.
 - The comparison of views and flat timing above, the resolved SDC against
   flow/constraints and the test top for the abstract were made on run H's
   files and are not part of ``make handoff-check``.
@@ -713,9 +725,9 @@ sky130A kit (``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE``).
    * - ``make final``
      - the final DEF, both netlists and the merged GDS
    * - ``make handoff``
-     - the views and the hand-off folder, in about 35 s on a routed build plus
-       about 3 min for the GDS merge and 1.5 min for the views when they
-       are out of date
+     - the whole flow, the views and the hand-off folder: 18.6 minutes from
+       an empty build folder with eight threads (run N), about 35 s on a
+       routed build whose views are up to date
    * - ``make handoff-check``
      - every view read back in a session of its own: the abstract, each
        Liberty file, both netlists and each SDC on the kit's Liberty alone;
@@ -725,7 +737,9 @@ sky130A kit (``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE``).
    * - ``make clock-report``
      - the clock arrivals above, into build/rxdsp/reports/
    * - ``make signoff``
-     - the whole sign-off run and the own checks
+     - the whole sign-off run and the own checks, about 72 minutes (run N)
+   * - ``make edge-drop``
+     - sign-off's power and drop checks fed at the west and east pins alone
 
 A stage runs again when the content of one of its inputs changes, a
 comment included. To take a routed database as it stands after such a

@@ -236,3 +236,40 @@ route's, DRC the router's count at the end of detailed route.
      - 0
      - 0
      - 2.98 mm2, 63%
+   * - `19 <19_release.rst>`_ (run M, 76e6f3b, version 1.0)
+     - the steps of run N; SIGNOFF PASS, then cut off in the release run
+       when its machine was shut down
+     - +0.074
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 2.98 mm2, 63%
+   * - `19 <19_release.rst>`_ (run N, 76e6f3b, version 1.0)
+     - sign-off and release run, empty build folder, designed tree:
+       SIGNOFF PASS; release run SIGNOFF PASS (31 checks); own trunk
+       check fails (468 wires)
+     - +0.074
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 2.98 mm2, 63%
+   * - `20 <20_trunk_eco.rst>`_ (widen)
+     - ECO trial on run L's layout: trunk wires widened in place, 239 off
+       the rule
+     - +0.072
+     - 0
+     - +0.072
+     - 
+     - 0
+     - 2.98 mm2, 63%
+   * - `20 <20_trunk_eco.rst>`_ (reroute_nb_widen)
+     - ECO trial: trunk nets and 368 neighbours routed again, then widened,
+       122 off the rule
+     - +0.076
+     - 0
+     - +0.072
+     - 
+     - 0
+     - 2.98 mm2, 63%

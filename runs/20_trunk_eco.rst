@@ -162,8 +162,36 @@ width and layer. Commit fbea7f4 adds the rule's spacing to it; on widen it
 then finds 11 more wires (the 11 met5 line ends that run L's layout also
 has) and on reroute_nb_widen none.
 
-Not run on any of these databases: sign-off, so neither the deck's DRC
-nor LVS, the routed checks in the shift mode, scan shift, reset-X and
-equivalence. "No router marker" is the router's own check. The released
-layout therefore keeps the router's wires, and the trunk item stays
-listed with run L's 468 wires.
+Sign-off trial of reroute_nb_widen
+----------------------------------
+
+On a copy of run N's build, at commit 8f35a4d with eight threads, ``make
+trunk-reroute`` (542 s, after ``make trunk-widen``) gave the 239 and 122
+wires of above again, the latter with none within the rule's spacing. Its
+database then took the place of build/rxdsp/16_eco.odb, ``make final``
+wrote its DEF (md5 sum 191d094f5acd7cd865554a61dcc98d75) and GDS, and the
+whole sign-off ran on it (``signoff run --out build/signoff/trial -j 8``,
+3912 s), then the own checks on the trial's own extraction:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 648 s
+   PASS  routing      6 of 6 items passed, 1200 s
+   PASS  lvs          11 of 11 items passed, 2023 s
+   PASS  drc          3 of 3 items passed, 3592 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS rxdsp: 31 passed; not applicable: frozen, rebuilt, levels
+
+   CLOCK TREE ss_100C_1v60: insertion 4.154 ns, skew 0.570 ns
+   ss_100C_1v60 clock nets worst 0.385 ns against 0.40 ns
+   CLOCK TRUNK: FAIL, 122 wires off the rule, 0 within the rule's spacing of another net
+
+Sign-off gives setup +0.0765 ns and hold +0.0965 ns, 279.76 mW and
+14.0 mV of drop, with no DRC or router marker. Every own check passes but
+the trunk check: floorplan, transitions at the three corners (clock 0.385 /
+0.233 / 0.172 ns), clock tree (skew 0.570 / 0.292 / 0.198 ns), scan shift,
+reset from X, both equivalence proofs and gate activity. The ECO leaves
+the layout sound, and cuts the trunk faults from 479 (468 and 11 by
+spacing) to 122, but it does not meet the rule, so it is a trial and not
+the released layout. Version 1.0 keeps the router's wires, and the trunk
+item stays listed with run N's 468 wires.

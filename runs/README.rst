@@ -266,7 +266,7 @@ route's, DRC the router's count at the end of detailed route.
      - 2.98 mm2, 63%
    * - `20 <20_trunk_eco.rst>`_ (reroute_nb_widen)
      - ECO trial: trunk nets and 368 neighbours routed again, then widened,
-       122 off the rule
+       122 off the rule; whole sign-off at 8f35a4d: SIGNOFF PASS, 31 checks
      - +0.076
      - 0
      - +0.072

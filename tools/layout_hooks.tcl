@@ -19,3 +19,8 @@ proc hook::first_nets {nets} {
 proc hook::cts_gate_options {cluster_size} {
     return [list -clone_clock_gates -sink_clustering_size $cluster_size]
 }
+
+# Antenna faults on routed wires are mended with metal bridges alone, so that an ECO adds no diode.
+proc hook::antenna_bridges {} {
+    return [list -bridge_antennas]
+}

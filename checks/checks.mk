@@ -77,8 +77,8 @@ reset-x-layout: $(LAYOUT_NETLIST)
 	@$(call own_check,$@,$(call simulate,reset_x_tb,$(CELL_MODELS) $(SRAM_MODELS) $< tests/reset/reset_x_tb.sv),RESET X PASS)
 
 # CLOCK-GATE ACTIVITY
-# The adaptation unit's gates open only for a due update or a write of their own group, on the RTL.
-# Sign-off's mutants run on a flattened design, where this bench's probes have no names.
+# The adaptation unit's gates open only for a due update or a write of their own group. Sign-off runs
+# the same bench on its flattened mutants, as an extra bench.
 gate-activity:
 	@$(call own_check,$@,$(call simulate,rxdsp_gate_tb,$(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) \
 		tests/gates/rxdsp_gate_tb.sv),BENCH PASS)

@@ -1,17 +1,53 @@
-// Clock gates of the target and predictor registers, against the specification's clock-gates
-// section: a group's gate opens in a cycle when an update of its unit is due or when the register
-// port writes a coefficient of the group. With adaptation off and no write, every group's gate
-// stays closed; a write of one predictor opens its own group's gate and no other.
-//
-// The top-level bench sees only ports, where an extra opening changes nothing, so this bench looks
-// at the gated clocks inside the adaptation unit. It runs on the RTL alone.
+package rxdsp_gate_openings;
+  localparam int GROUPS = 4;
+  localparam string GATE_PATH = "u_adapt.gen_gate[";
+
+  bit counting = 1'b0;
+  int opened [GROUPS];
+  int found [GROUPS];
+
+  // Adaptation group of a gate cell from its instance path, or -1 for another unit's gate
+  function automatic int group_of(input string path);
+    int start;
+    for (int i = 0; i + GATE_PATH.len() + 1 < path.len(); i++) begin
+      if (path.substr(i, i + GATE_PATH.len() - 1) == GATE_PATH) begin
+        start = i + GATE_PATH.len();
+        if (path.substr(start + 1, start + 1) != "]") return -1;
+        return path.substr(start, start).atoi();
+      end
+    end
+    return -1;
+  endfunction
+endpackage
+
+module rxdsp_gate_counter (
+  input wire gated_clock
+);
+  import rxdsp_gate_openings::*;
+
+  int group = -1;
+
+  initial begin
+    group = group_of($sformatf("%m"));
+    if (group >= 0 && group < GROUPS) found[group]++;
+  end
+
+  always @(posedge gated_clock) begin
+    if (counting && group >= 0 && group < GROUPS) opened[group]++;
+  end
+endmodule
+
+// Bind to the kit's gating cell, not to the adaptation unit's signals: sign-off's mutants run on a
+// flattened copy where only the cell instances remain, and their paths print as in the RTL.
+bind sky130_fd_sc_hd__sdlclkp_1 rxdsp_gate_counter gate_counter (.gated_clock(GCLK));
+
 module rxdsp_gate_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
   import rxdsp_pkg::*;
+  import rxdsp_gate_openings::*;
 
-  localparam int GROUPS = 4;
   localparam real REG_PERIOD_NS = 40.0;
   localparam real REG_PHASE_NS = 3.217;
   localparam real DRIVE_DELAY_NS = 1.0;
@@ -68,15 +104,6 @@ module rxdsp_gate_tb;
   end
 
   // GATE OPENINGS
-  bit counting = 1'b0;
-  int opened [GROUPS];
-
-  for (genvar g = 0; g < GROUPS; g++) begin : gen_count
-    always @(posedge dut.u_adapt.group_clock[g]) begin
-      if (counting) opened[g]++;
-    end
-  end
-
   task automatic clear_counts();
     for (int g = 0; g < GROUPS; g++) opened[g] = 0;
   endtask
@@ -122,6 +149,10 @@ module rxdsp_gate_tb;
     @(negedge clk_sym);
     rst_sym_n = 1'b1;
     repeat (8) @(negedge clk_sym);
+
+    for (int g = 0; g < GROUPS; g++) begin
+      if (found[g] != 1) report_error($sformatf("%0d gate cells found for group %0d, one expected", found[g], g));
+    end
 
     // Adaptation off: no update is due, and no coefficient is written.
     register_write(ADDR_ADAPT_CTRL, 16'h0000);

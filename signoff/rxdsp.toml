@@ -27,6 +27,14 @@ name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 model = ["tests/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 lef = "build/grade/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
+# BENCHES
+# The clock-gate activity bench runs against every mutant too, where the main bench sees no change at
+# the ports when a gate opens more often than it should.
+[[extra_bench]]
+top = "rxdsp_gate_tb"
+files = ["tests/gates/rxdsp_gate_tb.sv"]
+timescale = "1ns/1ps"
+
 # PORT BUDGETS OF OUR OWN
 # The scan ports have the project's own budget. The functional ports keep their
 # functional budgets in the shift mode, where the clocks are slower.

@@ -20,7 +20,7 @@ CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
 STAGE_COMMON := flow/settings.tcl flow/stage.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) $(GRADE_FILES) $(FLOW_LIBS)
 
 .PHONY: ci all grade synth floorplan macros taps pdn pins scan_swap place scan_stitch detail_place \
-        cts cts_repair shift_repair global_route detail_route fill eco final views handoff handoff-check edge-drop trunk-widen trunk-reroute clock-report check-routed signoff \
+        cts cts_repair shift_repair global_route detail_route fill eco final views handoff handoff-check edge-drop trunk clock-report check-routed signoff \
         check-floorplan early picture versions clean-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -103,7 +103,11 @@ $(eval $(call stage,fill,15_fill,flow/fill.tcl,$(BUILD_DIR)/14_route.odb))
 $(eval $(call stage,eco,16_eco,flow/eco.tcl,$(BUILD_DIR)/15_fill.odb flow/extract.tcl))
 
 # FINAL OUTPUTS
+# Version 1.0's layout is written from the ECO stage to final/; version 1.1, the release, is the
+# clock-trunk ECO's layout in trunk/ (below), from which the hand-off is made.
 FINAL_DIR := $(BUILD_DIR)/final
+RELEASE_STAGE := 17_trunk
+RELEASE_DIR := $(BUILD_DIR)/trunk
 STREAM_LEFS := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 	$(foreach sram,$(SRAMS),$(GRADE_DIR)/lef/$(sram).lef)
 STREAM_GDS := $(PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(sram).gds)
@@ -122,7 +126,7 @@ final: $(FINAL_DIR)/rxdsp.def $(FINAL_DIR)/rxdsp.v $(FINAL_DIR)/rxdsp.gds $(FINA
 
 # The README's picture, 720 pixels wide, is committed: the units' registers and the symbol clock
 # tree above its leaves.
-doc/layout.png: $(FINAL_DIR)/rxdsp.def flow/unit_picture.py
+doc/layout.png: $(RELEASE_DIR)/rxdsp.def flow/unit_picture.py
 	python3 flow/unit_picture.py $< $@ 720
 
 # HAND-OFF VIEWS
@@ -132,8 +136,8 @@ VIEWS_DIR := $(BUILD_DIR)/views
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_SDC := $(addprefix $(VIEWS_DIR)/sdc/,$(notdir $(CONSTRAINTS)) rxdsp_grade.sdc)
 
-$(VIEWS_DIR)/rxdsp_%.lib $(VIEWS_DIR)/rxdsp_%.spef: $(BUILD_DIR)/16_eco.odb flow/views.tcl
-	$(call timed,views_$*,VIEW_CORNER=$* $(call lay_out,flow/views.tcl))
+$(VIEWS_DIR)/rxdsp_%.lib $(VIEWS_DIR)/rxdsp_%.spef: $(BUILD_DIR)/$(RELEASE_STAGE).odb flow/views.tcl
+	$(call timed,views_$*,VIEW_CORNER=$* RELEASE_STAGE=$(RELEASE_STAGE) $(call lay_out,flow/views.tcl))
 $(VIEWS_DIR)/rxdsp.lef $(VIEWS_DIR)/rxdsp.v: $(VIEWS_DIR)/rxdsp_ss_100C_1v60.lib
 $(VIEWS_DIR)/sdc/%.sdc: flow/constraints/%.sdc
 	@mkdir -p $(@D)
@@ -158,13 +162,13 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,rxdsp.gds rxdsp.def rxdsp.lef rxdsp
 # $(call copy_timed,NAME,FROM,TO)
 copy_timed = $(call timed,handoff_$(1),sh -c 'mkdir -p $(dir $(3)) && cp $(2) $(3).new && mv $(3).new $(3)')
 
-$(HANDOFF_DIR)/rxdsp.gds: $(FINAL_DIR)/rxdsp.gds
+$(HANDOFF_DIR)/rxdsp.gds: $(RELEASE_DIR)/rxdsp.gds
 	$(call copy_timed,gds,$<,$@)
-$(HANDOFF_DIR)/rxdsp.def: $(FINAL_DIR)/rxdsp.def
+$(HANDOFF_DIR)/rxdsp.def: $(RELEASE_DIR)/rxdsp.def
 	$(call copy_timed,def,$<,$@)
-$(HANDOFF_DIR)/rxdsp.v: $(FINAL_DIR)/rxdsp.v
+$(HANDOFF_DIR)/rxdsp.v: $(RELEASE_DIR)/rxdsp.v
 	$(call copy_timed,netlist,$<,$@)
-$(HANDOFF_DIR)/rxdsp_pg.v: $(FINAL_DIR)/rxdsp_pg.v
+$(HANDOFF_DIR)/rxdsp_pg.v: $(RELEASE_DIR)/rxdsp_pg.v
 	$(call copy_timed,netlist_pg,$<,$@)
 $(HANDOFF_DIR)/lib/rxdsp_%.lib: $(VIEWS_DIR)/rxdsp_%.lib
 	$(call copy_timed,lib_$*,$<,$@)
@@ -175,26 +179,26 @@ $(HANDOFF_DIR)/grade/grade_setup.tcl: flow/grade_setup.tcl
 
 # The abstract must carry every pin of the DEF as placed, both supplies and an obstruction on each
 # routing layer.
-$(HANDOFF_DIR)/rxdsp.lef: $(VIEWS_DIR)/rxdsp.lef $(FINAL_DIR)/rxdsp.def flow/check_handoff.py flow/pin_table.py
-	python3 flow/check_handoff.py lef $< $(FINAL_DIR)/rxdsp.def
+$(HANDOFF_DIR)/rxdsp.lef: $(VIEWS_DIR)/rxdsp.lef $(RELEASE_DIR)/rxdsp.def flow/check_handoff.py flow/pin_table.py
+	python3 flow/check_handoff.py lef $< $(RELEASE_DIR)/rxdsp.def
 	$(call copy_timed,lef,$<,$@)
 
-$(HANDOFF_DIR)/pins.rst: $(FINAL_DIR)/rxdsp.def flow/pin_table.py
+$(HANDOFF_DIR)/pins.rst: $(RELEASE_DIR)/rxdsp.def flow/pin_table.py
 	@mkdir -p $(@D)
 	python3 flow/pin_table.py $< > $@.new && mv $@.new $@
 
 define handoff_sdc
-$(HANDOFF_DIR)/sdc/rxdsp_$(1)_$(2).sdc: $(BUILD_DIR)/16_eco.odb $(VIEWS_DIR)/rxdsp_$(2).spef flow/handoff_sdc.tcl \
+$(HANDOFF_DIR)/sdc/rxdsp_$(1)_$(2).sdc: $(BUILD_DIR)/$(RELEASE_STAGE).odb $(VIEWS_DIR)/rxdsp_$(2).spef flow/handoff_sdc.tcl \
 		flow/check_handoff.py $(CONSTRAINTS) $(GRADE_FILES)
 	@mkdir -p $$(@D)
-	$$(call timed,handoff_sdc_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$$@.new $$(call lay_out,flow/handoff_sdc.tcl))
+	$$(call timed,handoff_sdc_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$$@.new RELEASE_STAGE=$(RELEASE_STAGE) $$(call lay_out,flow/handoff_sdc.tcl))
 	python3 flow/check_handoff.py sdc $$@.new
 	mv $$@.new $$@
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
 $(HANDOFF_DIR)/README: $(HANDOFF_FILES) flow/handoff_readme.py
-	$(call timed,handoff_readme,python3 flow/handoff_readme.py $(HANDOFF_DIR) $(BUILD_DIR)/16_eco.odb)
+	$(call timed,handoff_readme,python3 flow/handoff_readme.py $(HANDOFF_DIR) $(BUILD_DIR)/$(RELEASE_STAGE).odb)
 
 handoff: $(HANDOFF_DIR)/README
 
@@ -227,21 +231,38 @@ handoff-check: handoff
 	done; done; \
 	exit $$status
 
-# CLOCK-TRUNK ECO TRIALS
-# Repairs of the trunk nets' routed wires, recorded in runs/20_trunk_eco.rst and not part of the
-# released flow. Each writes a database under build/rxdsp/trunk_eco and is judged by the trunk check.
+# CLOCK-TRUNK ECO
+# Version 1.1 mends the clock trunk of 1.0's routed database by metal alone: widening in place, the
+# trunk nets still off the rule and their neighbours routed again with antenna bridges, widening again,
+# then the router's check and the extraction of the three corners. 1.0's stages above are untouched,
+# so make still rebuilds its final DEF.
+TRUNK_DIR := $(RELEASE_DIR)
 TRUNK_ECO_DIR := $(BUILD_DIR)/trunk_eco
-trunk-widen: $(BUILD_DIR)/16_eco.odb
-	@mkdir -p $(TRUNK_ECO_DIR)
-	TRUNK_FROM=16_eco TRUNK_TO=widen $(call lay_out,flow/trunk_widen.tcl) > $(LOG_DIR)/trunk_widen.log 2>&1
-	-$(MAKE) grade-trunk LAYOUT=$(TRUNK_ECO_DIR)/widen.odb CHECK_DIR=$(TRUNK_ECO_DIR)/checks_widen
+TRUNK_COMMON := flow/trunk_wires.tcl $(STAGE_COMMON)
 
-trunk-reroute: trunk-widen
-	TRUNK_FROM=trunk_eco/widen TRUNK_TO=reroute TRUNK_NEIGHBOURS=1 $(call lay_out,flow/trunk_reroute.tcl) \
-		> $(LOG_DIR)/trunk_reroute.log 2>&1
-	TRUNK_FROM=trunk_eco/reroute TRUNK_TO=reroute_widen $(call lay_out,flow/trunk_widen.tcl) \
-		> $(LOG_DIR)/trunk_reroute_widen.log 2>&1
-	-$(MAKE) grade-trunk LAYOUT=$(TRUNK_ECO_DIR)/reroute_widen.odb CHECK_DIR=$(TRUNK_ECO_DIR)/checks_reroute_widen
+# $(call trunk_step,NAME,SCRIPT,FROM,TO,SETTINGS)
+define trunk_step
+$(eval $(call content_stamp,trunk_$(1),$(2) $(TRUNK_COMMON) $(BUILD_DIR)/$(3).odb))
+$(TRUNK_ECO_DIR)/$(4).odb: $(STAMP_DIR)/trunk_$(1).sum
+	@mkdir -p $(TRUNK_ECO_DIR)
+	$$(call timed,trunk_$(1),TRUNK_FROM=$(3) TRUNK_TO=$(4) TRUNK_TIMING=0 $(5) $$(call lay_out,$(2)))
+endef
+$(eval $(call trunk_step,widen,flow/trunk_widen.tcl,16_eco,widen,))
+$(eval $(call trunk_step,reroute,flow/trunk_reroute.tcl,trunk_eco/widen,reroute,TRUNK_NEIGHBOURS=1))
+$(eval $(call trunk_step,rewiden,flow/trunk_widen.tcl,trunk_eco/reroute,reroute_widen,))
+
+$(eval $(call content_stamp,trunk_finish,flow/trunk_finish.tcl flow/extract.tcl $(TRUNK_COMMON) $(TRUNK_ECO_DIR)/reroute_widen.odb))
+$(BUILD_DIR)/17_trunk.odb $(TRUNK_DIR)/spef/ss_100C_1v60.spef &: $(STAMP_DIR)/trunk_finish.sum
+	$(call timed,trunk_finish,TRUNK_FROM=trunk_eco/reroute_widen $(call lay_out,flow/trunk_finish.tcl))
+
+$(eval $(call content_stamp,trunk_final,flow/trunk_final.tcl $(STAGE_COMMON) $(BUILD_DIR)/17_trunk.odb))
+$(TRUNK_DIR)/rxdsp.def $(TRUNK_DIR)/rxdsp.v $(TRUNK_DIR)/rxdsp_pg.v &: $(STAMP_DIR)/trunk_final.sum
+	$(call timed,trunk_final,$(call lay_out,flow/trunk_final.tcl))
+
+$(TRUNK_DIR)/rxdsp.gds: $(TRUNK_DIR)/rxdsp.def flow/stream.py
+	$(call timed,trunk_stream,$(PYTHON_EXE) flow/stream.py $< $@ $(PLATFORM)/sky130hd.lyt $(STREAM_LEFS) -- $(STREAM_GDS))
+
+trunk: $(TRUNK_DIR)/rxdsp.def $(TRUNK_DIR)/rxdsp.v $(TRUNK_DIR)/rxdsp.gds
 
 # DROP FROM THE EDGE PINS
 # Sign-off's drop analysis again, fed at the met5 supply pins on the west and east edges alone, where
@@ -314,11 +335,13 @@ ci:
 	$(MAKE) -k scan-shift reset-x equivalence LAYOUT=$(BUILD_DIR)/16_eco.odb
 
 # SIGN-OFF
-# SIGNOFF_FLAGS takes --record, which writes runs/signoff.csv. The own checks all run, and any one that
-# fails fails the target.
+# Version 1.1 is the clock-trunk ECO's layout, signed off by signoff/rxdsp_eco.toml with the own checks
+# on its DEF and extraction. SIGNOFF_FLAGS takes --record, which writes runs/signoff.csv. The own checks
+# all run, and any one that fails fails the target.
 SIGNOFF_FLAGS ?=
-signoff: final views
+ECO_CHECK := LAYOUT=$(TRUNK_DIR)/rxdsp.def SPEF=$(TRUNK_DIR)/spef/%CORNER%.spef CHECK_DIR=$(TRUNK_DIR)/checks
+signoff: final trunk views
 	@status=0; \
-	signoff run signoff/rxdsp.toml --out build/signoff/rxdsp -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	signoff run signoff/rxdsp_eco.toml --out build/signoff/rxdsp_eco -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks $(ECO_CHECK) || status=1; \
 	exit $$status

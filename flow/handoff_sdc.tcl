@@ -11,7 +11,8 @@ read_liberty $grade_dir/lib/sky130_fd_sc_hd__$corner.lib
 foreach master $sram_masters {
     read_liberty $grade_dir/lib/${master}_TT_1p8V_25C.lib
 }
-read_db $build_dir/16_eco.odb
+set release_stage [expr {[info exists ::env(RELEASE_STAGE)] ? $::env(RELEASE_STAGE) : "17_trunk"}]
+read_db $build_dir/$release_stage.odb
 
 # The port budgets count from the register nearest the mean clock arrival, which is found on the
 # extracted layout, so the parasitics are read ahead of the constraints.

@@ -76,11 +76,14 @@ foreach net [concat $nets $neighbours] {
 }
 global_route -end_incremental
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $eco_dir/${reroute_to}_drc.rpt {*}[hook first_nets $nets]
+    -output_drc $eco_dir/${reroute_to}_drc.rpt {*}[hook first_nets $nets] {*}[hook antenna_bridges]
 
 write_off_rule $trunk $eco_dir/${reroute_to}_off_rule.txt
 save_stage trunk_eco/$reroute_to
 
 # TIMING
-read_extraction $eco_dir/spef_$reroute_to
-eco_report
+# The released ECO extracts once, at its last step, and leaves TRUNK_TIMING at 0 for the steps before.
+if {![info exists ::env(TRUNK_TIMING)] || $::env(TRUNK_TIMING)} {
+    read_extraction $eco_dir/spef_$reroute_to
+    eco_report
+}

@@ -412,5 +412,8 @@ write_off_rule $trunk $eco_dir/${widen_to}_off_rule.txt
 save_stage trunk_eco/$widen_to
 
 # TIMING
-read_extraction $eco_dir/spef_$widen_to
-eco_report
+# The released ECO extracts once, at its last step, and leaves TRUNK_TIMING at 0 for the steps before.
+if {![info exists ::env(TRUNK_TIMING)] || $::env(TRUNK_TIMING)} {
+    read_extraction $eco_dir/spef_$widen_to
+    eco_report
+}

@@ -12,7 +12,8 @@ read_liberty $grade_dir/lib/sky130_fd_sc_hd__$corner.lib
 foreach master $sram_masters {
     read_liberty $grade_dir/flow_lib/${master}_TT_1p8V_25C.lib
 }
-read_db $build_dir/16_eco.odb
+set release_stage [expr {[info exists ::env(RELEASE_STAGE)] ? $::env(RELEASE_STAGE) : "17_trunk"}]
+read_db $build_dir/$release_stage.odb
 
 # CONSTRAINTS
 # The timing view is written from a copy of the constraints without the ports' driving cell, which
@@ -32,8 +33,9 @@ read_sdc $sdc_dir/rxdsp_func.sdc
 source $platform_dir/setRC.tcl
 
 # PARASITICS
-# The ECO's extraction of the final layout, which is sign-off's.
-file copy -force [routed_spef 16_eco $corner] $views_dir/rxdsp_$corner.spef
+# The extraction of the released layout by its ECO, which is sign-off's.
+set spef [expr {$release_stage eq "17_trunk" ? "$build_dir/trunk/spef/$corner.spef" : [routed_spef $release_stage $corner]}]
+file copy -force $spef $views_dir/rxdsp_$corner.spef
 file mtime $views_dir/rxdsp_$corner.spef [clock seconds]
 read_spef $views_dir/rxdsp_$corner.spef
 

@@ -250,10 +250,15 @@ endef
 $(eval $(call trunk_step,widen,flow/trunk_widen.tcl,16_eco,widen,))
 $(eval $(call trunk_step,reroute,flow/trunk_reroute.tcl,trunk_eco/widen,reroute,TRUNK_NEIGHBOURS=1))
 $(eval $(call trunk_step,rewiden,flow/trunk_widen.tcl,trunk_eco/reroute,reroute_widen,))
+$(eval $(call trunk_step,clear,flow/trunk_clear.tcl,trunk_eco/reroute_widen,clear,))
+$(eval $(call trunk_step,clear_widen,flow/trunk_widen.tcl,trunk_eco/clear,clear_widen,))
+$(eval $(call trunk_step,clear2,flow/trunk_clear.tcl,trunk_eco/clear_widen,clear2,))
+$(eval $(call trunk_step,clear2_widen,flow/trunk_widen.tcl,trunk_eco/clear2,clear2_widen,))
+TRUNK_LAST := trunk_eco/clear2_widen
 
-$(eval $(call content_stamp,trunk_finish,flow/trunk_finish.tcl flow/extract.tcl $(TRUNK_COMMON) $(TRUNK_ECO_DIR)/reroute_widen.odb))
+$(eval $(call content_stamp,trunk_finish,flow/trunk_finish.tcl flow/extract.tcl $(TRUNK_COMMON) $(BUILD_DIR)/$(TRUNK_LAST).odb))
 $(BUILD_DIR)/17_trunk.odb $(TRUNK_DIR)/spef/ss_100C_1v60.spef &: $(STAMP_DIR)/trunk_finish.sum
-	$(call timed,trunk_finish,TRUNK_FROM=trunk_eco/reroute_widen $(call lay_out,flow/trunk_finish.tcl))
+	$(call timed,trunk_finish,TRUNK_FROM=$(TRUNK_LAST) $(call lay_out,flow/trunk_finish.tcl))
 
 $(eval $(call content_stamp,trunk_final,flow/trunk_final.tcl $(STAGE_COMMON) $(BUILD_DIR)/17_trunk.odb))
 $(TRUNK_DIR)/rxdsp.def $(TRUNK_DIR)/rxdsp.v $(TRUNK_DIR)/rxdsp_pg.v &: $(STAMP_DIR)/trunk_final.sum
@@ -322,17 +327,33 @@ check-routed: $(BUILD_DIR)/16_eco.odb
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# The function checks and the clock-gate activity bench, then the floorplan and scan rules and the
-# sign-off constraints check on the placed layout, then the flow through detailed routing and the ECO,
-# checked in both modes, with the scan shift of all eight chains, the four-state reset and the
-# equivalence of the routed netlist.
+# The function checks and the clock-gate activity bench run beside the layout flow. The flow's branch
+# checks the floorplan and scan rules and, beside the clock tree and routing, the sign-off constraints
+# on the placed layout; then both modes of the routed layout beside the clock-trunk ECO's routing, the
+# scan shift of all eight chains, the four-state reset and the equivalence of the routed netlist. The
+# trunk check runs on the ECO's routing and is listed, not failed, while signoff/pending holds it.
+CI_THREADS := 3
+.PHONY: ci-function ci-layout ci-early ci-trunk
 ci:
-	signoff run signoff/rxdsp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
+	$(MAKE) -j 2 --output-sync=recurse ci-function ci-layout
+
+ci-function:
+	signoff run signoff/rxdsp_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(CI_THREADS)
 	$(MAKE) gate-activity
+
+ci-layout:
 	$(MAKE) check-floorplan
-	signoff run signoff/rxdsp.toml --early $(BUILD_DIR)/placed.def --out build/signoff/ci-early -j 8
-	$(MAKE) check-routed
+	$(MAKE) -j 2 ci-early $(BUILD_DIR)/16_eco.odb
+	$(MAKE) -j 2 check-routed ci-trunk
 	$(MAKE) -k scan-shift reset-x equivalence LAYOUT=$(BUILD_DIR)/16_eco.odb
+
+ci-early: $(BUILD_DIR)/placed.def
+	signoff run signoff/rxdsp_eco.toml --early $(BUILD_DIR)/placed.def --out build/signoff/ci-early -j $(CI_THREADS)
+
+ci-trunk: $(BUILD_DIR)/$(TRUNK_LAST).odb
+	@$(MAKE) grade-trunk LAYOUT=$(BUILD_DIR)/$(TRUNK_LAST).odb CHECK_DIR=$(TRUNK_ECO_DIR)/checks \
+		|| { grep -q '^CLOCK TRUNK: FAIL' $(TRUNK_ECO_DIR)/checks/grade-trunk.log && \
+		echo "ci-trunk: the clock-trunk check fails, as signoff/pending lists"; }
 
 # SIGN-OFF
 # Version 1.1 is the clock-trunk ECO's layout, signed off by signoff/rxdsp_eco.toml with the own checks

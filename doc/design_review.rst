@@ -85,11 +85,12 @@ and N, commits 878fcf0 and 76e6f3b). A row stays open until the test or run name
        first full pass and refined by rows CR-1 to CR-3.
      - own insertion and skew script at every corner after the clock tree
        and after routing; trunk grade check
-     - partly: on run L's layout (the revised tree of flow/cts_designed.tcl)
-       insertion and skew pass at every corner (4.153 ns and 0.579 ns at ss
-       by the own check) and sign-off's 150 ps at typical passes (clocks 16
-       of 16); the trunk rule fails with 468 short wires off it (runs 17 and
-       19)
+     - partly: on version 1.1's layout (run O, the revised tree of
+       flow/cts_designed.tcl and the trunk ECO) insertion and skew pass at
+       every corner (4.149 ns and 0.570 ns at ss by the own check) and
+       sign-off's 150 ps at typical passes (clocks 16 of 16); the trunk rule
+       fails with 100 short wires off it and 6 within its spacing (runs 17,
+       19 and 21)
    * - DR-7
      - After a symbol-domain reset the history and delay SRAMs hold old
        words that feed the LMS, an offset near 4096 reads words already
@@ -230,13 +231,12 @@ and N, commits 878fcf0 and 76e6f3b). A row stays open until the test or run name
        the sign-off faults that move a trunk run to met3 or narrow it, which
        join sign-off once the check passes
      - open: with every tree cell held clear of the straps, the trunk held to
-       met4 and met5 and routed first, run L leaves 468 wires off the rule:
-       met4 and met5 at the default width beside the vias where rule
-       branches join (1.6 mm), jogs on met1 to met3 to pins beyond the 2 um
-       reach (0.7 mm) and notch fills (runs/17, runs/19); repairs of the
-       routed wires reach 239 to 106 wires and are not in the layout
-       (runs/20); the check as extended after 1.0 also finds 11 met5 line
-       ends within the rule's spacing
+       met4 and met5 and routed first, 1.0 (run L) leaves 468 wires off the
+       rule and 11 within its spacing (runs/17, runs/19, runs/20); 1.1's
+       metal-only ECO (run O, runs/21) leaves 100 and 6: met5 pieces kept at
+       the default width by another trunk net, the net's own run or a strap
+       on the next track, jogs on met1 to met3 to pins beyond the 2 um reach
+       (0.28 mm), and two pairs of trunk nets 2.32 to 3.01 um apart
    * - CR-3
      - The revised budget does not close. A gated register near (2500, 600)
        um is reached from the root at (1257, 910) um through six

@@ -9,13 +9,20 @@ the folder that ``make handoff`` writes, build/rxdsp/handoff/. These notes
 give what the chip needs from the block and what the block needs from the
 chip.
 
-The block is version 1.0, commit 76e6f3b. The figures below are from run L,
-``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 878fcf0,
-and from the hand-off views written from run L's routed database. Run N,
-the release build of 76e6f3b from an empty build folder, made the same final
-DEF and repeated run L's sign-off figures (runs record "Release 1.0"). A
-table or paragraph that names run H (commit 2421640) refers to an earlier
-layout with the tool's clock tree. Each table names its source.
+The block is version 1.1: version 1.0's layout with its clock-trunk wires
+mended by a metal-only ECO, whose flow is that of commit fc09b09 (runs
+record "Version 1.1: clock-trunk ECO"). Cells, placement, netlist, pins and
+outline are 1.0's, as sign-off's [frozen] check confirms, so the pins, scan
+chains, supply and integration rules below hold for both versions. The
+hand-off set is written from the ECO's database, and run O, the release
+build of 1.1 on a fresh clone from an empty build folder, gives its
+sign-off figures: setup +0.082 ns at ss_100C_1v60, hold +0.097 ns, 279.8
+mW, 14.0 mV of drop, insertion 4.149 ns and skew 0.570 ns at ss. Tables
+that name run L (commit 878fcf0) are from 1.0's layout, whose figures runs
+N and O repeated; the ECO changes wire alone, and moved setup by +8 ps and
+skew at ss by -9 ps. A table or paragraph that names run H (commit 2421640)
+refers to an earlier layout with the tool's clock tree. Each table names
+its source.
 
 Hand-off set
 ------------
@@ -673,32 +680,27 @@ What the SRAM figures rest on
 Status
 ------
 
-Run L ends SIGNOFF PASS, which covers timing in both modes at every corner
-(setup +0.074 ns at ss_100C_1v60, hold +0.097 ns), the electrical
-limits, constraints, clocks, DRC, LVS, antennas, the drop, equivalence,
-bench, coverage, mutants and the faults of the own checks. The project's
-own checks pass except the clock-trunk rule, so the block is not signed
-off. Run N repeated the sign-off on a fresh clone of version 1.0, and its
-release run (``signoff run --release``) ended SIGNOFF PASS with 31 checks
-(runs record "Release 1.0"). The command does not measure the clock-trunk
-rule, and its release bars do not read the project's own pending row for
-it, so that pass does not cover the rule. The project overview (QUABBIN-RXDSP, section "Targets and
+Run O ends SIGNOFF PASS in its record run, which covers timing in
+both modes at every corner (setup +0.082 ns at ss_100C_1v60, hold +0.097
+ns), the electrical limits, constraints, clocks, DRC, LVS, antennas, the
+drop, equivalence, the [frozen] table against 1.0's final DEF, bench,
+coverage, mutants and the faults of the own checks. The project's own
+checks pass except the clock-trunk rule, so the block is not signed off.
+The command does not measure the clock-trunk rule, and its release bars do
+not read the project's own pending row for it, so that pass does not cover
+the rule. The project overview (QUABBIN-RXDSP, section "Targets and
 results") gives every figure.
 
 Pending (signoff/pending):
 
 - Clock trunk. The grade's rule that every clock-trunk wire lie on met4 or
-  met5 at double width is not met. 468 short wires on 147 of the 477 trunk
-  nets are off it: met4 and met5 at the default width beside the vias where
-  rule branches join, jogs on met1 to met3 to pins with no rule track
-  within 2 um, and notch fills. The tree meets the 4.5 ns insertion cap
-  and the 0.6 ns skew (4.153 and 0.579 ns at ss). The trunk check as
-  extended after 1.0 also measures the rule's spacing and finds 11 more
-  wires: met5 line ends of two trunk nets on one track, 2.32 um apart
-  against 3.2. Scripted repairs of the
-  routed wires reach 239 to 106 wires off the rule but do not pass, and
-  are not in the delivered layout (runs record "Clock-trunk ECO on the
-  routed layout").
+  met5 at double width and spacing is not met. On 1.1's layout 100 short
+  wires are off it: met5 pieces at the default width kept from the rule by
+  another trunk net, the net's own run or a strap on the next track, jogs
+  on met1 to met3 to pins whose rule track lies beyond 2 um, and short met4
+  pieces; and 6 rule wires of two pairs of trunk nets lie 2.32 to 3.01 um
+  apart against 3.2 um. Version 1.0 had 468 and 11. The tree meets the
+  4.5 ns insertion cap and the 0.6 ns skew (4.149 and 0.570 ns at ss).
 
 Not checked:
 
@@ -723,11 +725,15 @@ sky130A kit (``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE``).
    * - ``make eco``
      - the flow through synthesis, layout and the ECO into build/rxdsp/
    * - ``make final``
-     - the final DEF, both netlists and the merged GDS
+     - 1.0's final DEF, both netlists and the merged GDS
+   * - ``make trunk``
+     - 1.1: the clock-trunk ECO on 1.0's routed database, its DEF, both
+       netlists, the merged GDS and its extraction in build/rxdsp/trunk/
    * - ``make handoff``
-     - the whole flow, the views and the hand-off folder: 18.6 minutes from
-       an empty build folder with eight threads (run N), about 35 s on a
-       routed build whose views are up to date
+     - the whole flow, the trunk ECO, the views and the hand-off folder:
+       30 minutes from an empty build folder with eight threads (run O,
+       with other work on the machine), about 35 s on a routed build whose
+       views are up to date
    * - ``make handoff-check``
      - every view read back in a session of its own: the abstract, each
        Liberty file, both netlists and each SDC on the kit's Liberty alone;
@@ -737,7 +743,8 @@ sky130A kit (``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE``).
    * - ``make clock-report``
      - the clock arrivals above, into build/rxdsp/reports/
    * - ``make signoff``
-     - the whole sign-off run and the own checks, about 72 minutes (run N)
+     - the whole sign-off run of the ECO's layout and the own checks, about
+       109 minutes (run O)
    * - ``make edge-drop``
      - sign-off's power and drop checks fed at the west and east pins alone
 

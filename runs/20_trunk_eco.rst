@@ -30,9 +30,12 @@ Scripts
   beyond 2 um, the free met4 rule tracks within reach, or what holds them and
   how far its cell would have to move.
 
-``make trunk-widen`` runs the in-place repair on build/rxdsp/16_eco.odb
-and the trunk check on its result; ``make trunk-reroute`` then routes the
-nets off the rule again with their neighbours and widens after it. On a
+``make trunk-widen`` ran the in-place repair on build/rxdsp/16_eco.odb
+and the trunk check on its result; ``make trunk-reroute`` then routed the
+nets off the rule again with their neighbours and widened after it. Both
+targets became the first steps of ``make trunk``, the ECO stage of version
+1.1 (runs/21_trunk_eco_release.rst), which mends antenna faults with metal
+bridges instead of the router's diodes. On a
 copy of run L's build, ``make trunk-widen`` at commit b32ddaa gave the 239
 wires of the table below, and ``make trunk-reroute`` after it gave
 reroute_nb_widen's 122 wires and setup +0.076 ns, with no router marker.

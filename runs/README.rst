@@ -273,3 +273,22 @@ route's, DRC the router's count at the end of detailed route.
      - 
      - 0
      - 2.98 mm2, 63%
+   * - `21 <21_trunk_eco_release.rst>`_ (clear2_widen)
+     - trunk ECO stage on run N's build: widen, reroute with bridges,
+       widen, two clearings; 100 off the rule, 6 within its spacing
+     - +0.081
+     - 0
+     - +0.072
+     - 
+     - 0
+     - 2.98 mm2, 63%
+   * - `21 <21_trunk_eco_release.rst>`_ (run O, fc09b09, version 1.1)
+     - record and release run of the ECO's layout, empty build folder:
+       SIGNOFF PASS, 31 checks, [frozen] 9 of 9; own trunk check fails
+       (100 and 6)
+     - +0.081
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 2.98 mm2, 63%

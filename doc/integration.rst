@@ -680,7 +680,9 @@ What the SRAM figures rest on
 Status
 ------
 
-Run O ends SIGNOFF PASS in its record run, which covers timing in
+Run O ends SIGNOFF PASS in its record run, and its release run (``signoff
+run signoff/rxdsp_eco.toml --release``) ends SIGNOFF PASS with 32 checks.
+They cover timing in
 both modes at every corner (setup +0.082 ns at ss_100C_1v60, hold +0.097
 ns), the electrical limits, constraints, clocks, DRC, LVS, antennas, the
 drop, equivalence, the [frozen] table against 1.0's final DEF, bench,

@@ -205,3 +205,22 @@ bench alone. Every own check passes but the trunk check: floorplan (937 of
 clock 0.385 / 0.233 / 0.172 ns), clock tree, scan shift, reset from X, both
 equivalence proofs and gate activity, so ``make signoff`` ended with rc 2.
 The rows ``rxdsp_eco`` of runs/signoff.csv are this run's record.
+
+The release run (``signoff run signoff/rxdsp_eco.toml --release``) took
+6003 s:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1836 s
+           note: survivor 22 (all): rtl/rxdsp_adapt.sv:363: 'write_group == 2'(g)' stuck at 1, in the logic of u_adapt.group_write
+   PASS  lvs          11 of 11 items passed, 3332 s
+   PASS  drc          3 of 3 items passed, 5671 s
+   PASS  faults       7 of 7 items passed, 306 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS rxdsp_eco: 32 passed; not applicable: rebuilt, levels
+
+Its report says release true and no check left out. At a release only the
+main bench counts, so mutant 22 survives there (29 of 30, 96.7%, bar 85%).
+The command does not measure the clock-trunk rule and does not read the
+project's own pending row for it, so version 1.1 passes the command but is
+not signed off to the targets.

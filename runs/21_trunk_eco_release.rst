@@ -12,7 +12,7 @@ database (``make trunk``).
 ECO steps
 ---------
 
-Each step is a laypnr session at eight threads on the database of the step
+Each step is a session of the layout tool at eight threads on the database of the step
 before, in build/rxdsp/trunk_eco:
 
 - widen (flow/trunk_widen.tcl): draws met4 jogs between met5 runs on met5,

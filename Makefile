@@ -20,7 +20,7 @@ CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
 STAGE_COMMON := flow/settings.tcl flow/stage.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) $(GRADE_FILES) $(FLOW_LIBS)
 
 .PHONY: ci all grade synth floorplan macros taps pdn pins scan_swap place scan_stitch detail_place \
-        cts cts_repair shift_repair global_route detail_route fill eco final views handoff handoff-check edge-drop trunk clock-report check-routed signoff \
+        cts cts_repair shift_repair global_route detail_route fill eco final views handoff handoff-check edge-drop trunk draw clock-report check-routed signoff \
         check-floorplan early picture versions clean-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -103,11 +103,12 @@ $(eval $(call stage,fill,15_fill,flow/fill.tcl,$(BUILD_DIR)/14_route.odb))
 $(eval $(call stage,eco,16_eco,flow/eco.tcl,$(BUILD_DIR)/15_fill.odb flow/extract.tcl))
 
 # FINAL OUTPUTS
-# Version 1.0's layout is written from the ECO stage to final/; version 1.1, the release, is the
-# clock-trunk ECO's layout in trunk/ (below), from which the hand-off is made.
+# Version 1.0's layout is written from the ECO stage to final/ and version 1.1's, the clock-trunk ECO's,
+# to trunk/; version 1.2, the release, is the drawn trunk's layout in draw/ (below), from which the
+# hand-off is made.
 FINAL_DIR := $(BUILD_DIR)/final
-RELEASE_STAGE := 17_trunk
-RELEASE_DIR := $(BUILD_DIR)/trunk
+RELEASE_STAGE := 18_draw
+RELEASE_DIR := $(BUILD_DIR)/draw
 STREAM_LEFS := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 	$(foreach sram,$(SRAMS),$(GRADE_DIR)/lef/$(sram).lef)
 STREAM_GDS := $(PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(sram).gds)
@@ -137,7 +138,7 @@ CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_SDC := $(addprefix $(VIEWS_DIR)/sdc/,$(notdir $(CONSTRAINTS)) rxdsp_grade.sdc)
 
 $(VIEWS_DIR)/rxdsp_%.lib $(VIEWS_DIR)/rxdsp_%.spef: $(BUILD_DIR)/$(RELEASE_STAGE).odb flow/views.tcl
-	$(call timed,views_$*,VIEW_CORNER=$* RELEASE_STAGE=$(RELEASE_STAGE) $(call lay_out,flow/views.tcl))
+	$(call timed,views_$*,VIEW_CORNER=$* RELEASE_STAGE=$(RELEASE_STAGE) RELEASE_DIR=$(RELEASE_DIR) $(call lay_out,flow/views.tcl))
 $(VIEWS_DIR)/rxdsp.lef $(VIEWS_DIR)/rxdsp.v: $(VIEWS_DIR)/rxdsp_ss_100C_1v60.lib
 $(VIEWS_DIR)/sdc/%.sdc: flow/constraints/%.sdc
 	@mkdir -p $(@D)
@@ -236,7 +237,7 @@ handoff-check: handoff
 # trunk nets still off the rule and their neighbours routed again with antenna bridges, widening again,
 # then the router's check and the extraction of the three corners. 1.0's stages above are untouched,
 # so make still rebuilds its final DEF.
-TRUNK_DIR := $(RELEASE_DIR)
+TRUNK_DIR := $(BUILD_DIR)/trunk
 TRUNK_ECO_DIR := $(BUILD_DIR)/trunk_eco
 TRUNK_COMMON := flow/trunk_wires.tcl $(STAGE_COMMON)
 
@@ -269,23 +270,45 @@ $(TRUNK_DIR)/rxdsp.gds: $(TRUNK_DIR)/rxdsp.def flow/stream.py
 
 trunk: $(TRUNK_DIR)/rxdsp.def $(TRUNK_DIR)/rxdsp.v $(TRUNK_DIR)/rxdsp.gds
 
+# DRAWN TRUNK
+# Version 1.2 starts from 1.1's routed database. flow/trunk_draw.tcl takes out the trunk wire that the
+# grade's rule refuses and joins the parts again by rule wire and via stacks that it draws itself; no
+# trunk net is handed to the router, and no signal net or cell is touched. Then the router's check,
+# the extraction of the three corners, 18_draw, and draw/rxdsp.def, .v and .gds, as for 1.1.
+DRAW_DIR := $(RELEASE_DIR)
+$(eval $(call trunk_step,draw,flow/trunk_draw.tcl,17_trunk,draw,))
+
+$(eval $(call content_stamp,draw_finish,flow/trunk_finish.tcl flow/extract.tcl $(TRUNK_COMMON) $(TRUNK_ECO_DIR)/draw.odb))
+$(BUILD_DIR)/18_draw.odb $(DRAW_DIR)/spef/ss_100C_1v60.spef &: $(STAMP_DIR)/draw_finish.sum
+	$(call timed,draw_finish,TRUNK_FROM=trunk_eco/draw TRUNK_STAGE=18_draw TRUNK_DIR=$(DRAW_DIR) $(call lay_out,flow/trunk_finish.tcl))
+
+$(eval $(call content_stamp,draw_final,flow/trunk_final.tcl $(STAGE_COMMON) $(BUILD_DIR)/18_draw.odb))
+$(DRAW_DIR)/rxdsp.def $(DRAW_DIR)/rxdsp.v $(DRAW_DIR)/rxdsp_pg.v &: $(STAMP_DIR)/draw_final.sum
+	$(call timed,draw_final,TRUNK_STAGE=18_draw TRUNK_DIR=$(DRAW_DIR) $(call lay_out,flow/trunk_final.tcl))
+
+$(DRAW_DIR)/rxdsp.gds: $(DRAW_DIR)/rxdsp.def flow/stream.py
+	$(call timed,draw_stream,$(PYTHON_EXE) flow/stream.py $< $@ $(PLATFORM)/sky130hd.lyt $(STREAM_LEFS) -- $(STREAM_GDS))
+
+draw: $(DRAW_DIR)/rxdsp.def $(DRAW_DIR)/rxdsp.v $(DRAW_DIR)/rxdsp.gds
+
 # DROP FROM THE EDGE PINS
 # Sign-off's drop analysis again, fed at the met5 supply pins on the west and east edges alone, where
 # the chip's grid meets the block under the abstract's met5 obstruction.
 EDGE_DROP_DIR := $(BUILD_DIR)/edge_drop
-$(EDGE_DROP_DIR)/rxdsp_edges.toml: $(FINAL_DIR)/rxdsp.def flow/edge_sources.py
+$(EDGE_DROP_DIR)/rxdsp_edges.toml: $(RELEASE_DIR)/rxdsp.def flow/edge_sources.py
 	@mkdir -p $(@D)
-	python3 flow/edge_sources.py $< $@
+	python3 flow/edge_sources.py $< signoff/rxdsp_eco.toml $@
 
-edge-drop: final $(EDGE_DROP_DIR)/rxdsp_edges.toml
+edge-drop: final trunk draw $(EDGE_DROP_DIR)/rxdsp_edges.toml
 	signoff run $(EDGE_DROP_DIR)/rxdsp_edges.toml --only power,ir --out build/signoff/edge-drop -j 4
 
 # CLOCK REPORTS
 # Insertion, skew, clock slew and the spread of SRAM and port registers about the mean arrival, at
 # each corner, after the tree and on the final layout.
-clock-report: $(BUILD_DIR)/11_cts_repair.odb $(BUILD_DIR)/16_eco.odb
-	@for stage in 11_cts_repair 16_eco; do for corner in $(CORNERS); do \
-		REPORT_STAGE=$$stage REPORT_CORNER=$$corner $(call lay_out,flow/clock_report.tcl) \
+clock-report: $(BUILD_DIR)/11_cts_repair.odb $(BUILD_DIR)/$(RELEASE_STAGE).odb
+	@for stage in 11_cts_repair $(RELEASE_STAGE); do for corner in $(CORNERS); do \
+		spef=$$([ $$stage = $(RELEASE_STAGE) ] && echo REPORT_SPEF=$(RELEASE_DIR)/spef/%CORNER%.spef); \
+		env $$spef REPORT_STAGE=$$stage REPORT_CORNER=$$corner $(call lay_out,flow/clock_report.tcl) \
 			> $(LOG_DIR)/clock_report_$${stage}_$$corner.log 2>&1 || exit 1; \
 		head -3 $(BUILD_DIR)/reports/clock_$${stage}_$$corner.txt | tail -2; \
 	done; done
@@ -350,8 +373,8 @@ ci-layout:
 ci-early: $(BUILD_DIR)/placed.def
 	signoff run signoff/rxdsp_eco.toml --early $(BUILD_DIR)/placed.def --out build/signoff/ci-early -j $(CI_THREADS)
 
-ci-trunk: $(BUILD_DIR)/$(TRUNK_LAST).odb
-	@$(MAKE) grade-trunk LAYOUT=$(BUILD_DIR)/$(TRUNK_LAST).odb CHECK_DIR=$(TRUNK_ECO_DIR)/checks \
+ci-trunk: $(TRUNK_ECO_DIR)/draw.odb
+	@$(MAKE) grade-trunk LAYOUT=$(TRUNK_ECO_DIR)/draw.odb CHECK_DIR=$(TRUNK_ECO_DIR)/checks \
 		|| { grep -q '^CLOCK TRUNK: FAIL' $(TRUNK_ECO_DIR)/checks/grade-trunk.log && \
 		echo "ci-trunk: the clock-trunk check fails, as signoff/pending lists"; }
 
@@ -360,8 +383,8 @@ ci-trunk: $(BUILD_DIR)/$(TRUNK_LAST).odb
 # on its DEF and extraction. SIGNOFF_FLAGS takes --record, which writes runs/signoff.csv. The own checks
 # all run, and any one that fails fails the target.
 SIGNOFF_FLAGS ?=
-ECO_CHECK := LAYOUT=$(TRUNK_DIR)/rxdsp.def SPEF=$(TRUNK_DIR)/spef/%CORNER%.spef CHECK_DIR=$(TRUNK_DIR)/checks
-signoff: final trunk views
+ECO_CHECK := LAYOUT=$(DRAW_DIR)/rxdsp.def SPEF=$(DRAW_DIR)/spef/%CORNER%.spef CHECK_DIR=$(DRAW_DIR)/checks
+signoff: final trunk draw views
 	@status=0; \
 	signoff run signoff/rxdsp_eco.toml --out build/signoff/rxdsp_eco -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks $(ECO_CHECK) || status=1; \

@@ -33,8 +33,9 @@ read_sdc $sdc_dir/rxdsp_func.sdc
 source $platform_dir/setRC.tcl
 
 # PARASITICS
-# The extraction of the released layout by its ECO, which is sign-off's.
-set spef [expr {$release_stage eq "17_trunk" ? "$build_dir/trunk/spef/$corner.spef" : [routed_spef $release_stage $corner]}]
+# The extraction of the released layout by its own stage, which is sign-off's.
+set release_dir [expr {[info exists ::env(RELEASE_DIR)] ? $::env(RELEASE_DIR) : "$build_dir/trunk"}]
+set spef [expr {$release_stage eq "16_eco" ? [routed_spef $release_stage $corner] : "$release_dir/spef/$corner.spef"}]
 file copy -force $spef $views_dir/rxdsp_$corner.spef
 file mtime $views_dir/rxdsp_$corner.spef [clock seconds]
 read_spef $views_dir/rxdsp_$corner.spef

@@ -4,12 +4,14 @@ patience = 4
 
 [files]
 synth = "build/rxdsp/synth/rxdsp.v"
-def = "build/rxdsp/trunk/rxdsp.def"
-gds = "build/rxdsp/trunk/rxdsp.gds"
+def = "build/rxdsp/draw/rxdsp.def"
+gds = "build/rxdsp/draw/rxdsp.gds"
 
 # METAL-ONLY ECO
-# Version 1.1 is version 1.0's routed database with the clock trunk's wires mended. Signal wires of
-# the nets beside the trunk are routed again, and antenna faults are mended with metal bridges.
+# Version 1.2 is version 1.0's routed database with the clock trunk's wires mended: in 1.1, signal wires
+# of the nets beside the trunk were routed again and antenna faults mended with metal bridges; in 1.2,
+# trunk wire off the rule is taken out and drawn again on met4 and met5 by script. The table below
+# compares the layout with 1.0's, so it holds the whole change since 1.0.
 [frozen]
 start = "build/rxdsp/final/rxdsp.def"
 keep = ["ports", "netlist", "logic", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
@@ -160,38 +162,38 @@ needs = ["build/rxdsp/placed.def", "build/rxdsp/synth/rxdsp.v"]
 
 [[fault]]
 name = "weak_data_drivers"
-build = "python3 tests/faults/damage.py weak-data-drivers build/rxdsp/trunk/rxdsp.def"
-command = "make -o build/rxdsp/trunk/rxdsp.def grade-transition LAYOUT=build/rxdsp/trunk/rxdsp.def SPEF=build/rxdsp/trunk/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/trunk/checks"
+build = "python3 tests/faults/damage.py weak-data-drivers build/rxdsp/draw/rxdsp.def"
+command = "make -o build/rxdsp/draw/rxdsp.def grade-transition LAYOUT=build/rxdsp/draw/rxdsp.def SPEF=build/rxdsp/draw/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/draw/checks"
 says = "GRADE TRANSITION ss_100C_1v60: FAIL"
-needs = ["build/rxdsp/trunk/rxdsp.def", "build/rxdsp/trunk/spef/*.spef", "build/grade/lib/*.lib"]
+needs = ["build/rxdsp/draw/rxdsp.def", "build/rxdsp/draw/spef/*.spef", "build/grade/lib/*.lib"]
 
 [[fault]]
 name = "weak_clock_tree"
-build = "python3 tests/faults/damage.py weak-clock-tree build/rxdsp/trunk/rxdsp.def"
-command = "make -o build/rxdsp/trunk/rxdsp.def clock-tree LAYOUT=build/rxdsp/trunk/rxdsp.def SPEF=build/rxdsp/trunk/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/trunk/checks"
+build = "python3 tests/faults/damage.py weak-clock-tree build/rxdsp/draw/rxdsp.def"
+command = "make -o build/rxdsp/draw/rxdsp.def clock-tree LAYOUT=build/rxdsp/draw/rxdsp.def SPEF=build/rxdsp/draw/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/draw/checks"
 says = "CLOCK TREE ss_100C_1v60: FAIL"
-needs = ["build/rxdsp/trunk/rxdsp.def", "build/rxdsp/trunk/spef/*.spef", "build/grade/lib/*.lib"]
+needs = ["build/rxdsp/draw/rxdsp.def", "build/rxdsp/draw/spef/*.spef", "build/grade/lib/*.lib"]
 
 [[fault]]
 name = "cut_scan_enable"
-build = "python3 tests/faults/damage.py cut-scan-enable build/rxdsp/trunk/rxdsp.def"
-command = "make -o build/rxdsp/trunk/rxdsp.def scan-shift LAYOUT=build/rxdsp/trunk/rxdsp.def SPEF=build/rxdsp/trunk/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/trunk/checks"
+build = "python3 tests/faults/damage.py cut-scan-enable build/rxdsp/draw/rxdsp.def"
+command = "make -o build/rxdsp/draw/rxdsp.def scan-shift LAYOUT=build/rxdsp/draw/rxdsp.def SPEF=build/rxdsp/draw/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/draw/checks"
 says = "SCAN SHIFT FAIL"
-needs = ["build/rxdsp/trunk/rxdsp.def"]
+needs = ["build/rxdsp/draw/rxdsp.def"]
 
 [[fault]]
 name = "unreset_output"
-build = "python3 tests/faults/damage.py unreset-output build/rxdsp/trunk/rxdsp.def"
-command = "make -o build/rxdsp/trunk/rxdsp.def reset-x-layout LAYOUT=build/rxdsp/trunk/rxdsp.def SPEF=build/rxdsp/trunk/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/trunk/checks"
+build = "python3 tests/faults/damage.py unreset-output build/rxdsp/draw/rxdsp.def"
+command = "make -o build/rxdsp/draw/rxdsp.def reset-x-layout LAYOUT=build/rxdsp/draw/rxdsp.def SPEF=build/rxdsp/draw/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/draw/checks"
 says = "RESET X FAIL"
-needs = ["build/rxdsp/trunk/rxdsp.def"]
+needs = ["build/rxdsp/draw/rxdsp.def"]
 
 [[fault]]
 name = "swapped_gate"
-build = "python3 tests/faults/damage.py swap-gate build/rxdsp/trunk/rxdsp.def"
-command = "make -o build/rxdsp/trunk/rxdsp.def equivalence-layout LAYOUT=build/rxdsp/trunk/rxdsp.def SPEF=build/rxdsp/trunk/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/trunk/checks"
+build = "python3 tests/faults/damage.py swap-gate build/rxdsp/draw/rxdsp.def"
+command = "make -o build/rxdsp/draw/rxdsp.def equivalence-layout LAYOUT=build/rxdsp/draw/rxdsp.def SPEF=build/rxdsp/draw/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/draw/checks"
 says = "equivalence-layout: FAILED"
-needs = ["build/rxdsp/trunk/rxdsp.def", "build/rxdsp/synth/stages/*", "build/grade/lib/*.lib"]
+needs = ["build/rxdsp/draw/rxdsp.def", "build/rxdsp/synth/stages/*", "build/grade/lib/*.lib"]
 
 [[fault]]
 name = "gate_open_on_any_write"

@@ -1,0 +1,1189 @@
+source flow/settings.tcl
+source flow/stage.tcl
+source flow/trunk_wires.tcl
+
+# Version 1.2's drawing stage. It starts from 1.1's routed database and hands no trunk net to the
+# router: the pieces of trunk wire that the grade's check refuses are taken out, and the parts of the
+# net that they joined are joined again by rule wire on met4 and met5 and by via stacks at the pins,
+# which this script finds on a grid of the layers' tracks. Signal nets, supply straps and cells are
+# not touched.
+set draw_from [expr {[info exists ::env(TRUNK_FROM)] ? $::env(TRUNK_FROM) : "17_trunk"}]
+set draw_to [expr {[info exists ::env(TRUNK_TO)] ? $::env(TRUNK_TO) : "draw"}]
+set ::clock_tree_built 1
+open_stage $draw_from func
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set eco_dir $build_dir/trunk_eco
+file mkdir $eco_dir
+
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set layers {met1 met2 met3 met4 met5}
+foreach name $layers {
+    set layer($name) [$tech findLayer $name]
+    set drc_spacing($name) [$layer($name) getSpacing]
+}
+foreach name {met4 met5} {
+    set layer_rule($name) [$trunk_rule getLayerRule $layer($name)]
+    set rule_width($name) [$layer_rule($name) getWidth]
+    set rule_spacing($name) [$layer_rule($name) getSpacing]
+}
+# The router's vias, each named by its bottom layer
+set via_above(li1) [$tech findVia L1M1_PR]
+set via_above(met1) [$tech findVia M1M2_PR]
+set via_above(met2) [$tech findVia M2M3_PR]
+set via_above(met3) [$tech findVia M3M4_PR]
+set via_above(met4) [$tech findVia M4M5_PR]
+set pin_reach [ord::microns_to_dbu 2.0]
+
+# SHAPE INDEX
+# As the grade's check sees the layout, on met1 to met5, with shapes that can be taken out again: wires
+# and their via pads, supply straps and their vias, cell pins and obstructions, block pins and routing
+# blockages. met1 to met3 are indexed only near the pins of the nets that this stage redraws.
+set bucket 5000
+set shape_count 0
+proc ix_add {name x0 y0 x1 y1 owner} {
+    global bucket shape_count shape grid owned
+    set id [incr shape_count]
+    set shape($id) [list $name $x0 $y0 $x1 $y1 $owner]
+    lappend owned($owner) $id
+    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+        for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+            lappend grid($name,$i,$j) $id
+        }
+    }
+    return $id
+}
+
+proc ix_drop_owner {owner} {
+    global shape owned
+    if {![info exists owned($owner)]} return
+    foreach id $owned($owner) {
+        unset -nocomplain shape($id)
+    }
+    unset owned($owner)
+}
+
+# Whether a rectangle on a layer may stand: no shape of another owner within the spacing, and no shape
+# of the owner itself closer than the layer's own spacing without touching it.
+proc ix_free {name x0 y0 x1 y1 owner spacing} {
+    global bucket shape grid drc_spacing
+    set reach [expr {max($spacing, $drc_spacing($name))}]
+    for {set i [expr {($x0 - $reach) / $bucket}]} {$i <= ($x1 + $reach) / $bucket} {incr i} {
+        for {set j [expr {($y0 - $reach) / $bucket}]} {$j <= ($y1 + $reach) / $bucket} {incr j} {
+            if {![info exists grid($name,$i,$j)]} continue
+            foreach id $grid($name,$i,$j) {
+                if {![info exists shape($id)]} continue
+                lassign $shape($id) - a b c d shape_owner
+                set dx [expr {max(0, $a - $x1, $x0 - $c)}]
+                set dy [expr {max(0, $b - $y1, $y0 - $d)}]
+                if {$shape_owner eq $owner} {
+                    if {($dx > 0 || $dy > 0) && hypot($dx, $dy) < $drc_spacing($name)} {
+                        return 0
+                    }
+                } elseif {hypot($dx, $dy) < $spacing} {
+                    return 0
+                }
+            }
+        }
+    }
+    return 1
+}
+
+proc item_rects {item} {
+    set rects {}
+    lassign $item kind item_layer rule
+    switch $kind {
+        segment {
+            set width [expr {$rule eq "NULL" ? [$item_layer getWidth] : [$rule getWidth]}]
+            lappend rects [list [$item_layer getName] {*}[segment_box $item $width]]
+        }
+        via {
+            lassign [lrange $item 4 6] x y via
+            foreach box [$via getBoxes] {
+                if {[$box getTechLayer] eq "NULL"} continue
+                lappend rects [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+        }
+        patch {
+            lassign [lrange $item 4 end] x y dx0 dy0 dx1 dy1
+            lappend rects [list [$item_layer getName] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] \
+                [expr {$y + $dy1}]]
+        }
+    }
+    return $rects
+}
+
+# OFF THE RULE
+# A piece is off the rule, as the check takes it, when it is not met4 or met5 at twice the layer's
+# width and does not lie within 2 um of a pin of its net. A rule piece is crowded when a shape of
+# another net lies within the rule's spacing.
+proc off_rule {rect areas} {
+    global layer
+    lassign $rect name x0 y0 x1 y1
+    if {$name in {met4 met5} && min($x1 - $x0, $y1 - $y0) >= 2 * [$layer($name) getWidth]} {
+        return 0
+    }
+    if {$name ni {met1 met2 met3 met4 met5}} {
+        return 0
+    }
+    return [expr {![inside_areas $x0 $y0 $x1 $y1 $areas]}]
+}
+
+set trunk [trunk_nets]
+set trunk_names [lmap net $trunk { $net getName }]
+
+# The nets to redraw, with their pieces off the rule
+set redraw {}
+foreach net $trunk {
+    set items [wire_items $net]
+    if {![llength $items]} {
+        puts "[$net getName]: wire not taken apart, left as it is"
+        continue
+    }
+    set areas [pin_areas $net 2.0]
+    foreach item $items {
+        if {[lindex $item 0] eq "via"} continue
+        if {[off_rule [lindex [item_rects $item] 0] $areas]} {
+            dict set redraw [$net getName] 1
+            break
+        }
+    }
+}
+
+# Windows around the pins of those nets, for the index below met4
+set windows {}
+set window_grow [ord::microns_to_dbu 6.0]
+foreach net $trunk {
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend windows [list [expr {[$box xMin] - $window_grow}] [expr {[$box yMin] - $window_grow}] \
+            [expr {[$box xMax] + $window_grow}] [expr {[$box yMax] + $window_grow}]]
+    }
+}
+set window_bucket 20000
+foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    for {set i [expr {$x0 / $window_bucket}]} {$i <= $x1 / $window_bucket} {incr i} {
+        for {set j [expr {$y0 / $window_bucket}]} {$j <= $y1 / $window_bucket} {incr j} {
+            lappend window_grid($i,$j) $window
+        }
+    }
+}
+proc in_window {x0 y0 x1 y1} {
+    global window_bucket window_grid
+    for {set i [expr {$x0 / $window_bucket}]} {$i <= $x1 / $window_bucket} {incr i} {
+        for {set j [expr {$y0 / $window_bucket}]} {$j <= $y1 / $window_bucket} {incr j} {
+            if {![info exists window_grid($i,$j)]} continue
+            foreach window $window_grid($i,$j) {
+                lassign $window a b c d
+                if {$x0 <= $c && $x1 >= $a && $y0 <= $d && $y1 >= $b} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+proc index_rect {name x0 y0 x1 y1 owner} {
+    if {$name ni {met1 met2 met3 met4 met5}} return
+    if {$name in {met1 met2 met3} && ![in_window $x0 $y0 $x1 $y1]} return
+    ix_add $name $x0 $y0 $x1 $y1 $owner
+}
+
+set shape_item [odb::dbShape]
+foreach net [$block getNets] {
+    set owner [$net getName]
+    if {[$net isSpecial]} {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    lassign [$box getViaXY] x y
+                    set via [$box getTechVia]
+                    set boxes [expr {$via eq "NULL" ? [[$box getBlockVia] getBBox] : ""}]
+                    if {$via ne "NULL"} {
+                        foreach part [$via getBoxes] {
+                            if {[$part getTechLayer] eq "NULL"} continue
+                            index_rect [[$part getTechLayer] getName] [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+                                [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}] $owner
+                        }
+                    } else {
+                        foreach part [[$box getBlockVia] getBoxes] {
+                            if {[$part getTechLayer] eq "NULL"} continue
+                            index_rect [[$part getTechLayer] getName] [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+                                [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}] $owner
+                        }
+                    }
+                } else {
+                    index_rect [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $owner
+                }
+            }
+        }
+        continue
+    }
+    if {[$net getWire] eq "NULL"} continue
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape_item]} {
+        if {[$shape_item isVia]} {
+            set via [$shape_item getTechVia]
+            if {$via eq "NULL"} continue
+            set x [expr {([$shape_item xMin] + [$shape_item xMax]) / 2}]
+            set y [expr {([$shape_item yMin] + [$shape_item yMax]) / 2}]
+            foreach rect [item_rects [list via NULL NULL NULL $x $y $via]] {
+                index_rect {*}$rect $owner
+            }
+        } else {
+            index_rect [[$shape_item getTechLayer] getName] [$shape_item xMin] [$shape_item yMin] [$shape_item xMax] \
+                [$shape_item yMax] $owner
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set block_master [[$inst getMaster] isBlock]
+    if {!$block_master && ![in_window [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+    set transform [$inst getTransform]
+    foreach obstruction [[$inst getMaster] getObstructions] {
+        if {[$obstruction getTechLayer] eq "NULL"} continue
+        set rect [odb::Rect [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+        $transform apply $rect
+        index_rect [[$obstruction getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] \
+            "obstruction of [$inst getName]"
+    }
+    foreach iterm [$inst getITerms] {
+        set owner [expr {[$iterm getNet] eq "NULL" ? "pin of [$inst getName]" : [[$iterm getNet] getName]}]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach part [$mpin getGeometry] {
+                if {[$part getTechLayer] eq "NULL"} continue
+                set rect [odb::Rect [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+                $transform apply $rect
+                index_rect [[$part getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] $owner
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            index_rect [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$bterm getNet] getName]
+        }
+    }
+}
+foreach blockage [$block getObstructions] {
+    set box [$blockage getBBox]
+    index_rect [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] "routing blockage"
+}
+puts "[dict size $redraw] trunk nets to redraw, $shape_count shapes indexed"
+
+# Crowded rule pieces: those within the rule's spacing of another net's shape
+proc crowded {rect net_name areas} {
+    global bucket shape grid rule_spacing trunk_names
+    lassign $rect name x0 y0 x1 y1
+    if {$name ni {met4 met5} || [inside_areas $x0 $y0 $x1 $y1 $areas]} {
+        return 0
+    }
+    set reach $rule_spacing($name)
+    for {set i [expr {($x0 - $reach) / $bucket}]} {$i <= ($x1 + $reach) / $bucket} {incr i} {
+        for {set j [expr {($y0 - $reach) / $bucket}]} {$j <= ($y1 + $reach) / $bucket} {incr j} {
+            if {![info exists grid($name,$i,$j)]} continue
+            foreach id $grid($name,$i,$j) {
+                if {![info exists shape($id)]} continue
+                lassign $shape($id) - a b c d owner
+                if {$owner eq $net_name} continue
+                if {hypot(max(0, $a - $x1, $x0 - $c), max(0, $b - $y1, $y0 - $d)) < $reach} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+foreach net $trunk {
+    if {[dict exists $redraw [$net getName]]} continue
+    set areas [pin_areas $net 2.0]
+    foreach item [wire_items $net] {
+        if {[lindex $item 0] ne "segment"} continue
+        if {[crowded [lindex [item_rects $item] 0] [$net getName] $areas]} {
+            dict set redraw [$net getName] 1
+            break
+        }
+    }
+}
+puts "[dict size $redraw] trunk nets to redraw with the crowded ones"
+
+# CONNECTIVITY
+# As the router's check joins wire: at the points of its paths. A segment has its two ends, a via a
+# point on each of its layers and a notch fill its one point; two items meet where they share a point
+# on a layer, or where a point of one lies on a segment of the other. An item meets a pin where one of
+# its points lies in a shape of the pin on that layer.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set transform [$inst getTransform]
+        set rects {}
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach part [$mpin getGeometry] {
+                if {[$part getTechLayer] eq "NULL"} continue
+                set rect [odb::Rect [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+                $transform apply $rect
+                lappend rects [list [[$part getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+        }
+        set box [$iterm getBBox]
+        set driver [expr {[$iterm getIoType] eq "OUTPUT"}]
+        lappend pins [list "[$inst getName]/[[$iterm getMTerm] getName]" $rects $driver \
+            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+    foreach bterm [$net getBTerms] {
+        set rects {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend rects [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set box [$bterm getBBox]
+        lappend pins [list [$bterm getName] $rects 1 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+    return $pins
+}
+
+proc item_points {item} {
+    lassign $item kind item_layer
+    switch $kind {
+        segment {
+            lassign [lrange $item 4 end] x0 y0 ext0 x1 y1 ext1
+            set name [$item_layer getName]
+            return [list [list $name $x0 $y0] [list $name $x1 $y1]]
+        }
+        via {
+            lassign [lrange $item 4 6] x y via
+            return [list [list [[$via getBottomLayer] getName] $x $y] [list [[$via getTopLayer] getName] $x $y]]
+        }
+        patch {
+            lassign [lrange $item 4 5] x y
+            return [list [list [$item_layer getName] $x $y]]
+        }
+    }
+}
+
+proc on_segment {point item} {
+    lassign $point name x y
+    lassign $item kind item_layer
+    if {$kind ne "segment" || [$item_layer getName] ne $name} {
+        return 0
+    }
+    lassign [lrange $item 4 end] x0 y0 ext0 x1 y1 ext1
+    return [expr {$x >= min($x0, $x1) && $x <= max($x0, $x1) && $y >= min($y0, $y1) && $y <= max($y0, $y1)}]
+}
+
+# For each item, for each of its points, what meets it there: {item position} or {pin index}
+proc point_links {items pins} {
+    set count [llength $items]
+    set points {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend points [item_points [lindex $items $i]]
+    }
+    set links {}
+    for {set i 0} {$i < $count} {incr i} {
+        set item_links {}
+        foreach point [lindex $points $i] {
+            set here {}
+            for {set j 0} {$j < $count} {incr j} {
+                if {$j == $i} continue
+                if {$point in [lindex $points $j] || [on_segment $point [lindex $items $j]]} {
+                    lappend here [list item $j]
+                    continue
+                }
+                foreach other [lindex $points $j] {
+                    if {[on_segment $other [lindex $items $i]] && $other eq $point} {
+                        lappend here [list item $j]
+                        break
+                    }
+                }
+            }
+            lassign $point name x y
+            for {set p 0} {$p < [llength $pins]} {incr p} {
+                foreach rect [lindex $pins $p 1] {
+                    lassign $rect pin_layer a b c d
+                    if {$pin_layer eq $name && $x >= $a && $x <= $c && $y >= $b && $y <= $d} {
+                        lappend here [list pin $p]
+                        break
+                    }
+                }
+            }
+            lappend item_links $here
+        }
+        # a segment also meets the items whose points lie along it
+        if {[lindex $items $i 0] eq "segment"} {
+            set along {}
+            for {set j 0} {$j < $count} {incr j} {
+                if {$j == $i} continue
+                foreach other [lindex $points $j] {
+                    if {[on_segment $other [lindex $items $i]]} {
+                        lappend along [list item $j]
+                        break
+                    }
+                }
+            }
+            lappend item_links $along
+        }
+        lappend links $item_links
+    }
+    return $links
+}
+
+proc uf_find {name} {
+    upvar parent parent
+    while {$parent($name) ne $name} {
+        set parent($name) $parent($parent($name))
+        set name $parent($name)
+    }
+    return $name
+}
+
+# The parts of a net: {item positions} {pin indices} each
+proc net_parts {items pins} {
+    set links [point_links $items $pins]
+    for {set i 0} {$i < [llength $items]} {incr i} {
+        set parent(i$i) i$i
+    }
+    for {set p 0} {$p < [llength $pins]} {incr p} {
+        set parent(p$p) p$p
+    }
+    for {set i 0} {$i < [llength $items]} {incr i} {
+        foreach here [lindex $links $i] {
+            foreach link $here {
+                lassign $link kind index
+                set other [expr {$kind eq "item" ? "i$index" : "p$index"}]
+                set ra [uf_find i$i]
+                set rb [uf_find $other]
+                if {$ra ne $rb} {
+                    set parent($ra) $rb
+                }
+            }
+        }
+    }
+    set parts {}
+    foreach name [array names parent] {
+        set root [uf_find $name]
+        dict lappend parts $root $name
+    }
+    set result {}
+    dict for {root members} $parts {
+        set item_list {}
+        set pin_list {}
+        foreach member [lsort -dictionary $members] {
+            if {[string index $member 0] eq "i"} {
+                lappend item_list [string range $member 1 end]
+            } else {
+                lappend pin_list [string range $member 1 end]
+            }
+        }
+        lappend result [list [lsort -integer $item_list] [lsort -integer $pin_list]]
+    }
+    return $result
+}
+
+# Items with an end that meets nothing (not counting the run along a segment) end nowhere: they go,
+# until none is left, except those that ended so in 1.1's wiring too (kept).
+proc prune {items pins kept} {
+    while {1} {
+        set links [point_links $items $pins]
+        set removed {}
+        for {set i 0} {$i < [llength $items]} {incr i} {
+            set item [lindex $items $i]
+            if {[dict exists $kept $item]} continue
+            set ends [lindex $links $i]
+            if {[lindex $item 0] eq "segment"} {
+                set ends [lrange $ends 0 1]
+            }
+            foreach here $ends {
+                if {![llength $here]} {
+                    lappend removed $i
+                    break
+                }
+            }
+        }
+        if {![llength $removed]} break
+        foreach i [lsort -integer -decreasing $removed] {
+            set items [lreplace $items $i $i]
+        }
+    }
+    return $items
+}
+
+proc dead_ends {items pins} {
+    set links [point_links $items $pins]
+    set ends {}
+    for {set i 0} {$i < [llength $items]} {incr i} {
+        set here_list [lindex $links $i]
+        if {[lindex $items $i 0] eq "segment"} {
+            set here_list [lrange $here_list 0 1]
+        }
+        foreach here $here_list {
+            if {![llength $here]} {
+                dict set ends [lindex $items $i] 1
+                break
+            }
+        }
+    }
+    return $ends
+}
+
+# HEAP
+proc heap_push {name cost value} {
+    upvar $name heap
+    lappend heap [list $cost $value]
+    set i [expr {[llength $heap] - 1}]
+    while {$i > 0} {
+        set p [expr {($i - 1) / 2}]
+        if {[lindex $heap $p 0] <= $cost} break
+        set swap [lindex $heap $p]
+        lset heap $p [lindex $heap $i]
+        lset heap $i $swap
+        set i $p
+    }
+}
+
+proc heap_pop {name} {
+    upvar $name heap
+    set top [lindex $heap 0]
+    set last [lindex $heap end]
+    set heap [lreplace $heap end end]
+    set n [llength $heap]
+    if {$n} {
+        lset heap 0 $last
+        set i 0
+        while {1} {
+            set l [expr {2 * $i + 1}]
+            set r [expr {$l + 1}]
+            set m $i
+            if {$l < $n && [lindex $heap $l 0] < [lindex $heap $m 0]} {
+                set m $l
+            }
+            if {$r < $n && [lindex $heap $r 0] < [lindex $heap $m 0]} {
+                set m $r
+            }
+            if {$m == $i} break
+            set swap [lindex $heap $m]
+            lset heap $m [lindex $heap $i]
+            lset heap $i $swap
+            set i $m
+        }
+    }
+    return $top
+}
+
+# ANCHORS
+# Where a part of a net can be joined: along its met4 and met5 segments and at its via4s (on the rule's
+# layers), and at a point of its wire below met4 from which a stack of vias up to met4 keeps all its
+# pads within 2 um of a pin of the part (stack).
+proc via_pads {via x y} {
+    return [item_rects [list via NULL NULL NULL $x $y $via]]
+}
+
+proc stack_vias {name} {
+    global via_above
+    set order {li1 met1 met2 met3}
+    return [lmap lower [lrange $order [lsearch $order $name] end] { set via_above($lower) }]
+}
+
+proc spacing_at {name rect areas} {
+    global rule_spacing drc_spacing
+    lassign $rect x0 y0 x1 y1
+    if {$name in {met4 met5} && ![inside_areas $x0 $y0 $x1 $y1 $areas]} {
+        return $rule_spacing($name)
+    }
+    return $drc_spacing($name)
+}
+
+# The least distance between the centres of two cuts on a cut layer: the cut and its spacing, rounded up
+set cut_pitch {mcon 380 via 340 via2 420 via3 420 via4 1700}
+
+proc via_cut {via} {
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getType] eq "CUT"} {
+            return [[$box getTechLayer] getName]
+        }
+    }
+    return ""
+}
+
+# The vias and fill that a stack at a point of the given layer adds, or {} where it cannot stand: a cut
+# of the net's own closer to a new cut than the cut layer's pitch, a pad beyond 2 um of the part's pins or too close to
+# another net. A stack through met3 gets a met3 fill of 0.8 by 0.33 um for the layer's least area.
+proc stack_items {items name x y pin_areas net_name areas type} {
+    global layer
+    set added {}
+    set pads {}
+    set through_met3 0
+    foreach via [stack_vias $name] {
+        set cut [via_cut $via]
+        set exists 0
+        foreach item $items {
+            if {[lindex $item 0] ne "via"} continue
+            lassign [lrange $item 4 6] vx vy other
+            if {[via_cut $other] ne $cut} continue
+            if {$vx == $x && $vy == $y} {
+                set exists 1
+                break
+            }
+            if {hypot($vx - $x, $vy - $y) < [dict get $::cut_pitch $cut]} {
+                incr ::refusal(cut)
+                return {}
+            }
+        }
+        if {$exists} continue
+        lappend added [list via [$via getBottomLayer] NULL $type $x $y $via]
+        lappend pads {*}[via_pads $via $x $y]
+        if {[[$via getBottomLayer] getName] in {met2 met3}} {
+            set through_met3 1
+        }
+    }
+    foreach pad $pads {
+        lassign $pad pad_layer a b c d
+        if {$pad_layer ni {met1 met2 met3 met4}} continue
+        if {![inside_areas $a $b $c $d $pin_areas]} {
+            incr ::refusal(reach)
+            return {}
+        }
+        if {![ix_free $pad_layer $a $b $c $d $net_name [spacing_at $pad_layer [list $a $b $c $d] $areas]]} {
+            incr ::refusal($pad_layer)
+            return {}
+        }
+    }
+    if {$through_met3} {
+        set fill {}
+        foreach box {{-400 -165 400 165} {-165 -400 165 400}} {
+            lassign $box dx0 dy0 dx1 dy1
+            set rect [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+            if {[inside_areas {*}$rect $pin_areas] && [ix_free met3 {*}$rect $net_name [spacing_at met3 $rect $areas]]} {
+                set fill [list patch $layer(met3) NULL $type $x $y $dx0 $dy0 $dx1 $dy1]
+                break
+            }
+        }
+        if {![llength $fill]} {
+            incr ::refusal(fill)
+            return {}
+        }
+        lappend added $fill
+    }
+    if {![llength $added]} {
+        return {}
+    }
+    return $added
+}
+
+proc part_anchors {items positions pin_areas net_name areas type} {
+    set anchors {}
+    foreach position $positions {
+        set item [lindex $items $position]
+        lassign $item kind item_layer rule
+        if {$kind eq "segment"} {
+            lassign [lrange $item 4 end] x0 y0 ext0 x1 y1 ext1
+            set name [$item_layer getName]
+            if {$name in {met4 met5}} {
+                lappend anchors [list line $name $x0 $y0 $x1 $y1 $position]
+                continue
+            }
+            set points [list [list $x0 $y0] [list $x1 $y1]]
+        } elseif {$kind eq "via"} {
+            lassign [lrange $item 4 6] x y via
+            set top [[$via getTopLayer] getName]
+            if {$top eq "met5"} {
+                lappend anchors [list point met4 $x $y] [list point met5 $x $y]
+                continue
+            }
+            if {$top eq "met4"} {
+                lappend anchors [list point met4 $x $y]
+                continue
+            }
+            set name $top
+            set points [list [list $x $y]]
+        } else {
+            continue
+        }
+        foreach point $points {
+            lassign $point x y
+            set added [stack_items $items $name $x $y $pin_areas $net_name $areas $type]
+            if {[llength $added]} {
+                lappend anchors [list stack $name $x $y $added]
+            }
+        }
+    }
+    return $anchors
+}
+
+# GRID SEARCH
+# Rule wire on the tracks of met4 (upright) and met5 (across) in a window, and across or upright at
+# twice the cost; a via4 costs 4 um and a stack of vias at a pin 2 um. Each rectangle is drawn at the
+# rule's width with its ends extended by half of it, and must keep the rule's spacing from every shape
+# of another net, or the layer's spacing where it lies within 2 um of a pin of the net.
+set die [$block getDieArea]
+set die_limits [list [expr {[$die xMin] + 2000}] [expr {[$die yMin] + 2000}] [expr {[$die xMax] - 2000}] \
+    [expr {[$die yMax] - 2000}]]
+set met4_tracks [[$block findTrackGrid $layer(met4)] getGridX]
+set met5_tracks [[$block findTrackGrid $layer(met5)] getGridY]
+
+proc grid_values {tracks low high extra} {
+    set values {}
+    foreach value $tracks {
+        if {$value >= $low && $value <= $high} {
+            lappend values $value
+        }
+    }
+    foreach value $extra {
+        if {$value >= $low && $value <= $high} {
+            lappend values $value
+        }
+    }
+    return [lsort -integer -unique $values]
+}
+
+proc edge_free {name x0 y0 x1 y1 net_name areas} {
+    global rule_width edge_cache
+    set key "$name,$x0,$y0,$x1,$y1"
+    if {[info exists edge_cache($key)]} {
+        return $edge_cache($key)
+    }
+    set half [expr {$rule_width($name) / 2}]
+    set rect [list [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] [expr {max($x0, $x1) + $half}] \
+        [expr {max($y0, $y1) + $half}]]
+    set edge_cache($key) [ix_free $name {*}$rect $net_name [spacing_at $name $rect $areas]]
+    return $edge_cache($key)
+}
+
+proc via4_free {x y net_name areas} {
+    global via_above edge_cache
+    set key "via,$x,$y"
+    if {[info exists edge_cache($key)]} {
+        return $edge_cache($key)
+    }
+    set free 1
+    foreach pad [via_pads $via_above(met4) $x $y] {
+        lassign $pad name a b c d
+        if {$name ni {met4 met5}} continue
+        if {![ix_free $name $a $b $c $d $net_name [spacing_at $name [list $a $b $c $d] $areas]]} {
+            set free 0
+            break
+        }
+    }
+    set edge_cache($key) $free
+    return $free
+}
+
+# Nodes of the anchors within the grid, as {layer i j} => {kind data}
+proc anchor_nodes {anchors xs ys} {
+    set nodes {}
+    foreach anchor $anchors {
+        lassign $anchor kind name
+        if {$kind eq "line"} {
+            lassign [lrange $anchor 2 end] x0 y0 x1 y1 position
+            if {$x0 == $x1} {
+                set i [lsearch -exact -integer $xs $x0]
+                if {$i < 0} continue
+                for {set j 0} {$j < [llength $ys]} {incr j} {
+                    set y [lindex $ys $j]
+                    if {$y >= min($y0, $y1) && $y <= max($y0, $y1)} {
+                        dict set nodes [list $name $i $j] [list line $position]
+                    }
+                }
+            } else {
+                set j [lsearch -exact -integer $ys $y0]
+                if {$j < 0} continue
+                for {set i 0} {$i < [llength $xs]} {incr i} {
+                    set x [lindex $xs $i]
+                    if {$x >= min($x0, $x1) && $x <= max($x0, $x1)} {
+                        dict set nodes [list $name $i $j] [list line $position]
+                    }
+                }
+            }
+        } else {
+            lassign [lrange $anchor 2 3] x y
+            set i [lsearch -exact -integer $xs $x]
+            set j [lsearch -exact -integer $ys $y]
+            if {$i < 0 || $j < 0} continue
+            if {$kind eq "stack"} {
+                dict set nodes [list met4 $i $j] [list stack $name [lindex $anchor 4]]
+            } elseif {![dict exists $nodes [list $name $i $j]]} {
+                dict set nodes [list $name $i $j] [list point]
+            }
+        }
+    }
+    return $nodes
+}
+
+proc anchor_values {anchors axis} {
+    set values {}
+    foreach anchor $anchors {
+        lassign $anchor kind name
+        if {$kind eq "line"} {
+            lassign [lrange $anchor 2 5] x0 y0 x1 y1
+            if {$axis eq "x"} {
+                lappend values $x0 $x1
+            } else {
+                lappend values $y0 $y1
+            }
+        } else {
+            lappend values [lindex $anchor [expr {$axis eq "x" ? 2 : 3}]]
+        }
+    }
+    return $values
+}
+
+proc search {net_name sources targets window areas} {
+    global met4_tracks met5_tracks edge_cache
+    array unset edge_cache
+    global die_limits
+    lassign $window wx0 wy0 wx1 wy1
+    lassign $die_limits dx0 dy0 dx1 dy1
+    set wx0 [expr {max($wx0, $dx0)}]
+    set wy0 [expr {max($wy0, $dy0)}]
+    set wx1 [expr {min($wx1, $dx1)}]
+    set wy1 [expr {min($wy1, $dy1)}]
+    set xs [grid_values $met4_tracks $wx0 $wx1 [concat [anchor_values $sources x] [anchor_values $targets x]]]
+    set ys [grid_values $met5_tracks $wy0 $wy1 [concat [anchor_values $sources y] [anchor_values $targets y]]]
+    set source_nodes [anchor_nodes $sources $xs $ys]
+    set target_nodes [anchor_nodes $targets $xs $ys]
+    if {![dict size $source_nodes] || ![dict size $target_nodes]} {
+        return {}
+    }
+    set heap {}
+    dict for {node info} $source_nodes {
+        set cost [expr {[lindex $info 0] eq "stack" ? 2000 : 0}]
+        set dist($node) $cost
+        heap_push heap $cost $node
+    }
+    set found ""
+    set x_count [llength $xs]
+    set y_count [llength $ys]
+    while {[llength $heap]} {
+        lassign [heap_pop heap] cost node
+        if {$cost > $dist($node)} continue
+        if {[dict exists $target_nodes $node]} {
+            set found $node
+            break
+        }
+        lassign $node name i j
+        set x [lindex $xs $i]
+        set y [lindex $ys $j]
+        set moves {}
+        foreach {di dj} {0 1 0 -1 1 0 -1 0} {
+            set ni [expr {$i + $di}]
+            set nj [expr {$j + $dj}]
+            if {$ni < 0 || $nj < 0 || $ni >= $x_count || $nj >= $y_count} continue
+            set nx [lindex $xs $ni]
+            set ny [lindex $ys $nj]
+            set length [expr {abs($nx - $x) + abs($ny - $y)}]
+            set preferred [expr {($name eq "met4") == ($di == 0)}]
+            set step [expr {$preferred ? $length : 3 * $length}]
+            if {![edge_free $name $x $y $nx $ny $net_name $areas]} continue
+            lappend moves [list $name $ni $nj] $step
+        }
+        if {[via4_free $x $y $net_name $areas]} {
+            lappend moves [list [expr {$name eq "met4" ? "met5" : "met4"}] $i $j] 4000
+        }
+        foreach {next step} $moves {
+            set total [expr {$cost + $step}]
+            if {![info exists dist($next)] || $total < $dist($next)} {
+                set dist($next) $total
+                set previous($next) $node
+                heap_push heap $total $next
+            }
+        }
+    }
+    if {$found eq ""} {
+        return {}
+    }
+    set path [list $found]
+    set node $found
+    while {[info exists previous($node)]} {
+        set node $previous($node)
+        set path [linsert $path 0 $node]
+    }
+    set points [lmap node $path { list [lindex $node 0] [lindex $xs [lindex $node 1]] [lindex $ys [lindex $node 2]] }]
+    return [list $points [dict get $source_nodes [lindex $path 0]] [dict get $target_nodes $found]]
+}
+
+# DRAWING
+# A found path as items: rule segments on met4 and met5, a via4 at each change of layer, a stack of
+# vias where it starts or ends at a pin, and the segment that it starts or ends on split there, so that
+# the wires meet at a point of each.
+proc split_at {items position x y} {
+    set item [lindex $items $position]
+    lassign [lrange $item 4 end] x0 y0 ext0 x1 y1 ext1
+    if {($x == $x0 && $y == $y0) || ($x == $x1 && $y == $y1)} {
+        return $items
+    }
+    set first [lreplace $item 7 9 $x $y -1]
+    set second [lreplace $item 4 6 $x $y -1]
+    return [lreplace $items $position $position $first $second]
+}
+
+proc path_items {points source target type areas} {
+    global layer layer_rule rule_width
+    set added {}
+    if {[lindex $source 0] eq "stack"} {
+        lappend added {*}[lindex $source 2]
+    }
+    # Runs of edges on one layer in one direction become segments; a run also ends where its edges pass
+    # from within 2 um of a pin (kept at the layer's spacing) to beyond it (kept at the rule's), so that
+    # each segment keeps the spacing that the check asks of it.
+    set run {}
+    set run_key {}
+    for {set k 0} {$k < [llength $points]} {incr k} {
+        set point [lindex $points $k]
+        if {$k == 0} {
+            set run [list $point]
+            continue
+        }
+        lassign [lindex $points $k-1] last_name last_x last_y
+        lassign $point name x y
+        if {$name ne $last_name} {
+            if {[llength $run] > 1} {
+                lappend added [run_segment $run $type]
+            }
+            lappend added [list via $layer(met4) NULL $type $x $y $::via_above(met4)]
+            set run [list $point]
+            set run_key {}
+            continue
+        }
+        set half [expr {$rule_width($name) / 2}]
+        set rect [list [expr {min($x, $last_x) - $half}] [expr {min($y, $last_y) - $half}] \
+            [expr {max($x, $last_x) + $half}] [expr {max($y, $last_y) + $half}]]
+        set key [list [expr {$x == $last_x}] [inside_areas {*}$rect $areas]]
+        if {[llength $run_key] && $key ne $run_key} {
+            lappend added [run_segment $run $type]
+            set run [list [lindex $points $k-1]]
+        }
+        set run_key $key
+        lappend run $point
+    }
+    if {[llength $run] > 1} {
+        lappend added [run_segment $run $type]
+    }
+    if {[lindex $target 0] eq "stack"} {
+        lappend added {*}[lindex $target 2]
+    }
+    return $added
+}
+
+proc run_segment {run type} {
+    global layer layer_rule
+    lassign [lindex $run 0] name x0 y0
+    lassign [lindex $run end] name x1 y1
+    return [list segment $layer($name) $layer_rule($name) $type $x0 $y0 -1 $x1 $y1 -1]
+}
+
+proc index_items {net_name items} {
+    ix_drop_owner $net_name
+    foreach item $items {
+        foreach rect [item_rects $item] {
+            index_rect {*}$rect $net_name
+        }
+    }
+}
+
+proc bbox_grow {rects grow} {
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    foreach rect $rects {
+        lassign [lrange $rect end-3 end] a b c d
+        set x0 [expr {min($x0, $a)}]
+        set y0 [expr {min($y0, $b)}]
+        set x1 [expr {max($x1, $c)}]
+        set y1 [expr {max($y1, $d)}]
+    }
+    return [list [expr {int($x0 - $grow)}] [expr {int($y0 - $grow)}] [expr {int($x1 + $grow)}] [expr {int($y1 + $grow)}]]
+}
+
+proc redraw_net {net} {
+    global redraw_log
+    set name [$net getName]
+    set original [wire_items $net]
+    set pins [net_pins $net]
+    set areas [pin_areas $net 2.0]
+    set type [lindex $original 0 3]
+    set keep {}
+    set bad_rects {}
+    foreach item $original {
+        set rect [lindex [item_rects $item] 0]
+        if {[lindex $item 0] ne "via" && ([off_rule $rect $areas] || \
+                ([lindex $item 0] eq "segment" && [crowded $rect $name $areas]))} {
+            lappend bad_rects $rect
+        } else {
+            lappend keep $item
+        }
+    }
+    if {![llength $bad_rects]} {
+        return "nothing off the rule"
+    }
+    # parts without a pin go; loose ends go once the parts are joined
+    set ended [dead_ends $original $pins]
+    set parts [net_parts $keep $pins]
+    set orphan {}
+    foreach part $parts {
+        if {![llength [lindex $part 1]]} {
+            lappend orphan {*}[lindex $part 0]
+        }
+    }
+    set kept {}
+    for {set i 0} {$i < [llength $keep]} {incr i} {
+        if {$i ni $orphan} {
+            lappend kept [lindex $keep $i]
+        }
+    }
+    set keep $kept
+    index_items $name $keep
+    set joins 0
+    while {1} {
+        set parts [net_parts $keep $pins]
+        if {[llength $parts] == 1} break
+        set root {}
+        foreach part $parts {
+            foreach pin [lindex $part 1] {
+                if {[lindex $pins $pin 2]} {
+                    set root $part
+                }
+            }
+        }
+        if {![llength $root]} {
+            set root [lindex $parts 0]
+        }
+        set part [lindex [lmap part $parts { expr {$part eq $root ? [continue] : $part} }] 0]
+        set part_areas {}
+        set part_boxes {}
+        foreach pin [lindex $part 1] {
+            lassign [lindex $pins $pin 3] a b c d
+            lappend part_boxes [list $a $b $c $d]
+            lappend part_areas [list [expr {$a - 2000}] [expr {$b - 2000}] [expr {$c + 2000}] [expr {$d + 2000}]]
+        }
+        set root_areas {}
+        foreach pin [lindex $root 1] {
+            lassign [lindex $pins $pin 3] a b c d
+            lappend root_areas [list [expr {$a - 2000}] [expr {$b - 2000}] [expr {$c + 2000}] [expr {$d + 2000}]]
+        }
+        set other_items {}
+        set other_areas {}
+        foreach other $parts {
+            if {$other eq $part} continue
+            lappend other_items {*}[lindex $other 0]
+            foreach pin [lindex $other 1] {
+                lassign [lindex $pins $pin 3] a b c d
+                lappend other_areas [list [expr {$a - 2000}] [expr {$b - 2000}] [expr {$c + 2000}] [expr {$d + 2000}]]
+            }
+        }
+        array unset ::refusal
+        set sources [part_anchors $keep [lindex $part 0] $part_areas $name $areas $type]
+        set targets [part_anchors $keep $other_items $other_areas $name $areas $type]
+        set result {}
+        foreach grow {12000 30000} {
+            set window [bbox_grow [concat $bad_rects $part_boxes] $grow]
+            set result [search $name $sources $targets $window $areas]
+            if {[llength $result]} break
+        }
+        if {![llength $result]} {
+            index_items $name $original
+            set pin_names [lmap pin [lindex $part 1] { lindex $pins $pin 0 }]
+            set refusals [join [lmap {k v} [array get ::refusal] { string cat "$k $v" }] {, }]
+            array unset ::refusal
+            return "not drawn: no rule path from the part with [join $pin_names {, }]\
+                ([llength $sources] anchors) to the rest of the net ([llength $targets] anchors); stacks refused: $refusals"
+        }
+        lassign $result points source target
+        set added [path_items $points $source $target $type $areas]
+        lappend ::drawn_paths($name) [join [lmap point $points { format "%s(%.3f %.3f)" [lindex $point 0] \
+            [ord::dbu_to_microns [lindex $point 1]] [ord::dbu_to_microns [lindex $point 2]] }] " "]
+        # split the segments that the path starts and ends on, the later position first
+        set splits {}
+        foreach info [list $source $target] point [list [lindex $points 0] [lindex $points end]] {
+            if {[lindex $info 0] eq "line"} {
+                lappend splits [list [lindex $info 1] [lindex $point 1] [lindex $point 2]]
+            }
+        }
+        foreach split [lsort -integer -decreasing -index 0 $splits] {
+            set keep [split_at $keep {*}$split]
+        }
+        lappend keep {*}$added
+        foreach item $added {
+            foreach rect [item_rects $item] {
+                index_rect {*}$rect $name
+            }
+        }
+        incr joins
+        if {$joins > 20} {
+            index_items $name $original
+            return "not drawn: more than 20 joins"
+        }
+    }
+    set keep [prune $keep $pins $ended]
+    index_items $name $keep
+    write_items $net $keep
+    return "drawn: [llength $bad_rects] pieces out, $joins joins, [llength $original] items before, [llength $keep] after"
+}
+
+# REDRAW
+set report [open $eco_dir/${draw_to}_nets.txt w]
+set drawn {}
+if {[info exists ::env(DRAW_ONLY)]} {
+    set redraw [dict filter $redraw key {*}$::env(DRAW_ONLY)]
+}
+foreach name [dict keys $redraw] {
+    set net [$block findNet $name]
+    set before($name) [wire_items $net]
+    set status [redraw_net $net]
+    puts $report "$name: $status"
+    if {[info exists drawn_paths($name)]} {
+        foreach path $drawn_paths($name) {
+            puts $report "    path: $path"
+        }
+    }
+    puts "$name: $status"
+    if {[string match "drawn*" $status]} {
+        lappend drawn $name
+    }
+}
+
+# ROUTER CHECK
+# A drawn net that the router's check names in a marker gets its 1.1 wiring back, and the check runs
+# again, until no drawn net is named.
+for {set round 1} {$round <= 4} {incr round} {
+    set rpt $eco_dir/${draw_to}_drc_$round.rpt
+    detailed_route -check_only -no_timing -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+        -output_drc $rpt
+    set named {}
+    set markers 0
+    set channel [open $rpt]
+    while {[gets $channel line] >= 0} {
+        if {[string match "*violation type*" $line]} {
+            incr markers
+        }
+        if {[regexp {srcs:(.*)} $line -> sources]} {
+            foreach source $sources {
+                set source [regsub {^net:} $source ""]
+                if {$source in $drawn} {
+                    lappend named $source
+                }
+            }
+        }
+    }
+    close $channel
+    set named [lsort -unique $named]
+    puts "router check, round $round: $markers markers, drawn nets named: [join $named {, }]"
+    puts $report "router check, round $round: $markers markers, drawn nets named: [join $named {, }]"
+    if {![llength $named]} break
+    foreach name $named {
+        write_items [$block findNet $name] $before($name)
+        set drawn [lsearch -all -inline -not -exact $drawn $name]
+        puts $report "$name: 1.1's wiring back after a router marker"
+    }
+}
+close $report
+puts "[llength $drawn] of [dict size $redraw] nets drawn"
+
+write_off_rule $trunk $eco_dir/${draw_to}_off_rule.txt
+save_stage trunk_eco/$draw_to

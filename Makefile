@@ -273,14 +273,30 @@ trunk: $(TRUNK_DIR)/rxdsp.def $(TRUNK_DIR)/rxdsp.v $(TRUNK_DIR)/rxdsp.gds
 # DRAWN TRUNK
 # Version 1.2 starts from 1.1's routed database. flow/trunk_draw.tcl takes out the trunk wire that the
 # grade's rule refuses and joins the parts again by rule wire and via stacks that it draws itself; no
-# trunk net is handed to the router, and no signal net or cell is touched. Then the router's check,
-# the extraction of the three corners, 18_draw, and draw/rxdsp.def, .v and .gds, as for 1.1.
+# trunk net is handed to the router. Where only signal wire on met4 or met5 stands in the way, the path
+# pushes it aside: flow/trunk_scratch.tcl routes those signal nets again in a scratch session from the
+# drawn DEF, with every other net held as special wire and the trunk held grown by the rule's spacing,
+# and flow/trunk_splice.tcl writes their wiring into the drawn database and runs the router's check.
+# Then the extraction of the three corners, 18_draw, and draw/rxdsp.def, .v and .gds, as for 1.1.
 DRAW_DIR := $(RELEASE_DIR)
-$(eval $(call trunk_step,draw,flow/trunk_draw.tcl,17_trunk,draw,))
+DRAW_COMMON := flow/trunk_items.tcl $(TRUNK_COMMON)
 
-$(eval $(call content_stamp,draw_finish,flow/trunk_finish.tcl flow/extract.tcl $(TRUNK_COMMON) $(TRUNK_ECO_DIR)/draw.odb))
+$(eval $(call content_stamp,trunk_draw,flow/trunk_draw.tcl $(DRAW_COMMON) $(BUILD_DIR)/17_trunk.odb))
+$(TRUNK_ECO_DIR)/draw.odb: $(STAMP_DIR)/trunk_draw.sum
+	@mkdir -p $(TRUNK_ECO_DIR)
+	$(call timed,trunk_draw,TRUNK_FROM=17_trunk TRUNK_TO=draw $(call lay_out,flow/trunk_draw.tcl))
+
+$(eval $(call content_stamp,trunk_scratch,flow/trunk_scratch.tcl $(DRAW_COMMON) $(TRUNK_ECO_DIR)/draw.odb))
+$(TRUNK_ECO_DIR)/victims_routed.txt: $(STAMP_DIR)/trunk_scratch.sum
+	$(call timed,trunk_scratch,$(call lay_out,flow/trunk_scratch.tcl))
+
+$(eval $(call content_stamp,trunk_splice,flow/trunk_splice.tcl $(DRAW_COMMON) $(TRUNK_ECO_DIR)/draw.odb $(TRUNK_ECO_DIR)/victims_routed.txt))
+$(TRUNK_ECO_DIR)/spliced.odb: $(STAMP_DIR)/trunk_splice.sum
+	$(call timed,trunk_splice,$(call lay_out,flow/trunk_splice.tcl))
+
+$(eval $(call content_stamp,draw_finish,flow/trunk_finish.tcl flow/extract.tcl $(TRUNK_COMMON) $(TRUNK_ECO_DIR)/spliced.odb))
 $(BUILD_DIR)/18_draw.odb $(DRAW_DIR)/spef/ss_100C_1v60.spef &: $(STAMP_DIR)/draw_finish.sum
-	$(call timed,draw_finish,TRUNK_FROM=trunk_eco/draw TRUNK_STAGE=18_draw TRUNK_DIR=$(DRAW_DIR) $(call lay_out,flow/trunk_finish.tcl))
+	$(call timed,draw_finish,TRUNK_FROM=trunk_eco/spliced TRUNK_STAGE=18_draw TRUNK_DIR=$(DRAW_DIR) $(call lay_out,flow/trunk_finish.tcl))
 
 $(eval $(call content_stamp,draw_final,flow/trunk_final.tcl $(STAGE_COMMON) $(BUILD_DIR)/18_draw.odb))
 $(DRAW_DIR)/rxdsp.def $(DRAW_DIR)/rxdsp.v $(DRAW_DIR)/rxdsp_pg.v &: $(STAMP_DIR)/draw_final.sum
@@ -373,8 +389,8 @@ ci-layout:
 ci-early: $(BUILD_DIR)/placed.def
 	signoff run signoff/rxdsp_eco.toml --early $(BUILD_DIR)/placed.def --out build/signoff/ci-early -j $(CI_THREADS)
 
-ci-trunk: $(TRUNK_ECO_DIR)/draw.odb
-	@$(MAKE) grade-trunk LAYOUT=$(TRUNK_ECO_DIR)/draw.odb CHECK_DIR=$(TRUNK_ECO_DIR)/checks \
+ci-trunk: $(TRUNK_ECO_DIR)/spliced.odb
+	@$(MAKE) grade-trunk LAYOUT=$(TRUNK_ECO_DIR)/spliced.odb CHECK_DIR=$(TRUNK_ECO_DIR)/checks \
 		|| { grep -q '^CLOCK TRUNK: FAIL' $(TRUNK_ECO_DIR)/checks/grade-trunk.log && \
 		echo "ci-trunk: the clock-trunk check fails, as signoff/pending lists"; }
 

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/stage.tcl
 source flow/trunk_wires.tcl
+source flow/trunk_items.tcl
 
 # Version 1.2's drawing stage. It starts from 1.1's routed database and hands no trunk net to the
 # router: the pieces of trunk wire that the grade's check refuses are taken out, and the parts of the
@@ -65,8 +66,11 @@ proc ix_drop_owner {owner} {
 
 # Whether a rectangle on a layer may stand: no shape of another owner within the spacing, and no shape
 # of the owner itself closer than the layer's own spacing without touching it.
+# Returns 1 where the rectangle may stand, 0 where it may not, and 2 where only wire of signal nets that
+# may be routed again (movable) stands in the way on met4 or met5.
 proc ix_free {name x0 y0 x1 y1 owner spacing} {
     global bucket shape grid drc_spacing
+    set result 1
     set reach [expr {max($spacing, $drc_spacing($name))}]
     for {set i [expr {($x0 - $reach) / $bucket}]} {$i <= ($x1 + $reach) / $bucket} {incr i} {
         for {set j [expr {($y0 - $reach) / $bucket}]} {$j <= ($y1 + $reach) / $bucket} {incr j} {
@@ -81,12 +85,35 @@ proc ix_free {name x0 y0 x1 y1 owner spacing} {
                         return 0
                     }
                 } elseif {hypot($dx, $dy) < $spacing} {
-                    return 0
+                    if {$name ni {met4 met5} || ![dict exists $::movable $shape_owner]} {
+                        return 0
+                    }
+                    set result 2
                 }
             }
         }
     }
-    return 1
+    return $result
+}
+
+# The movable nets whose met4 or met5 shapes lie closer to a rectangle than the spacing
+proc ix_movable_owners {name x0 y0 x1 y1 owner spacing} {
+    global bucket shape grid
+    set found {}
+    for {set i [expr {($x0 - $spacing) / $bucket}]} {$i <= ($x1 + $spacing) / $bucket} {incr i} {
+        for {set j [expr {($y0 - $spacing) / $bucket}]} {$j <= ($y1 + $spacing) / $bucket} {incr j} {
+            if {![info exists grid($name,$i,$j)]} continue
+            foreach id $grid($name,$i,$j) {
+                if {![info exists shape($id)]} continue
+                lassign $shape($id) - a b c d shape_owner
+                if {$shape_owner eq $owner || ![dict exists $::movable $shape_owner]} continue
+                if {hypot(max(0, $a - $x1, $x0 - $c), max(0, $b - $y1, $y0 - $d)) < $spacing} {
+                    dict set found $shape_owner 1
+                }
+            }
+        }
+    }
+    return [dict keys $found]
 }
 
 proc item_rects {item} {
@@ -132,6 +159,17 @@ proc off_rule {rect areas} {
 
 set trunk [trunk_nets]
 set trunk_names [lmap net $trunk { $net getName }]
+
+# MOVABLE NETS
+# Signal nets that the drawing may push aside on met4 and met5, to be routed again by the scratch step
+# with the trunk held: not special, not a clock net, not a net with a block pin.
+set movable {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} continue
+    if {[string match clock_* $name] || [string match clk_* $name] || $name in $trunk_names} continue
+    dict set movable $name 1
+}
 
 # The nets to redraw, with their pieces off the rule
 set redraw {}
@@ -276,7 +314,7 @@ foreach blockage [$block getObstructions] {
 }
 puts "[dict size $redraw] trunk nets to redraw, $shape_count shapes indexed"
 
-# Crowded rule pieces: those within the rule's spacing of another net's shape
+# Crowded rule pieces: those within the rule's spacing of a shape of another net that is not movable
 proc crowded {rect net_name areas} {
     global bucket shape grid rule_spacing trunk_names
     lassign $rect name x0 y0 x1 y1
@@ -290,7 +328,7 @@ proc crowded {rect net_name areas} {
             foreach id $grid($name,$i,$j) {
                 if {![info exists shape($id)]} continue
                 lassign $shape($id) - a b c d owner
-                if {$owner eq $net_name} continue
+                if {$owner eq $net_name || [dict exists $::movable $owner]} continue
                 if {hypot(max(0, $a - $x1, $x0 - $c), max(0, $b - $y1, $y0 - $d)) < $reach} {
                     return 1
                 }
@@ -347,6 +385,19 @@ proc net_pins {net} {
         lappend pins [list [$bterm getName] $rects 1 [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
     }
     return $pins
+}
+
+proc rects_touch {first second} {
+    foreach a $first {
+        lassign $a la ax0 ay0 ax1 ay1
+        foreach b $second {
+            lassign $b lb bx0 by0 bx1 by1
+            if {$la eq $lb && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 proc item_points {item} {
@@ -725,6 +776,8 @@ set die [$block getDieArea]
 set die_limits [list [expr {[$die xMin] + 2000}] [expr {[$die yMin] + 2000}] [expr {[$die xMax] - 2000}] \
     [expr {[$die yMax] - 2000}]]
 set met4_tracks [[$block findTrackGrid $layer(met4)] getGridX]
+# A step that pushes signal wire aside costs 8 um more, so that the path takes free room where it can.
+set push_cost 8000
 set met5_tracks [[$block findTrackGrid $layer(met5)] getGridY]
 
 proc grid_values {tracks low high extra} {
@@ -762,12 +815,23 @@ proc via4_free {x y net_name areas} {
         return $edge_cache($key)
     }
     set free 1
+    foreach point $::own_via4 {
+        lassign $point vx vy
+        if {($vx != $x || $vy != $y) && hypot($vx - $x, $vy - $y) < [dict get $::cut_pitch via4]} {
+            set edge_cache($key) 0
+            return 0
+        }
+    }
     foreach pad [via_pads $via_above(met4) $x $y] {
         lassign $pad name a b c d
         if {$name ni {met4 met5}} continue
-        if {![ix_free $name $a $b $c $d $net_name [spacing_at $name [list $a $b $c $d] $areas]]} {
+        set pad_free [ix_free $name $a $b $c $d $net_name [spacing_at $name [list $a $b $c $d] $areas]]
+        if {!$pad_free} {
             set free 0
             break
+        }
+        if {$pad_free == 2} {
+            set free 2
         }
     }
     set edge_cache($key) $free
@@ -879,11 +943,18 @@ proc search {net_name sources targets window areas} {
             set length [expr {abs($nx - $x) + abs($ny - $y)}]
             set preferred [expr {($name eq "met4") == ($di == 0)}]
             set step [expr {$preferred ? $length : 3 * $length}]
-            if {![edge_free $name $x $y $nx $ny $net_name $areas]} continue
+            if {[dict exists $::banned "$nx,$ny"]} continue
+            set free [edge_free $name $x $y $nx $ny $net_name $areas]
+            if {!$free} continue
+            if {$free == 2} {
+                set step [expr {$step + $::push_cost}]
+            }
             lappend moves [list $name $ni $nj] $step
         }
-        if {[via4_free $x $y $net_name $areas]} {
-            lappend moves [list [expr {$name eq "met4" ? "met5" : "met4"}] $i $j] 4000
+        set free [expr {[dict exists $::banned "$x,$y"] ? 0 : [via4_free $x $y $net_name $areas]}]
+        if {$free} {
+            lappend moves [list [expr {$name eq "met4" ? "met5" : "met4"}] $i $j] \
+                [expr {$free == 2 ? 4000 + $::push_cost : 4000}]
         }
         foreach {next step} $moves {
             set total [expr {$cost + $step}]
@@ -975,6 +1046,86 @@ proc run_segment {run type} {
     lassign [lindex $run 0] name x0 y0
     lassign [lindex $run end] name x1 y1
     return [list segment $layer($name) $layer_rule($name) $type $x0 $y0 -1 $x1 $y1 -1]
+}
+
+# SELF-CHECK
+# A found path can come closer to itself, or to the rest of its net, than the layer's spacing without
+# touching (a notch between a via pad and a wire two tracks over, two via4 cuts closer than their
+# pitch), which the grid search does not see. Returns the points of the path within 1 um of such a
+# fault, or an empty list.
+proc self_faults {added kept points} {
+    global drc_spacing cut_pitch
+    set new_rects {}
+    foreach item $added {
+        foreach rect [item_rects $item] {
+            if {[lindex $rect 0] in {met4 met5}} {
+                lappend new_rects $rect
+            }
+        }
+    }
+    set old_rects {}
+    foreach item $kept {
+        foreach rect [item_rects $item] {
+            if {[lindex $rect 0] in {met4 met5}} {
+                lappend old_rects $rect
+            }
+        }
+    }
+    set faults {}
+    set all [concat $new_rects $old_rects]
+    for {set a 0} {$a < [llength $new_rects]} {incr a} {
+        lassign [lindex $new_rects $a] la ax0 ay0 ax1 ay1
+        for {set b 0} {$b < [llength $all]} {incr b} {
+            if {$b == $a} continue
+            lassign [lindex $all $b] lb bx0 by0 bx1 by1
+            if {$la ne $lb} continue
+            set dx [expr {max(0, $bx0 - $ax1, $ax0 - $bx1)}]
+            set dy [expr {max(0, $by0 - $ay1, $ay0 - $by1)}]
+            if {($dx > 0 || $dy > 0) && hypot($dx, $dy) < $drc_spacing($la)} {
+                lappend faults [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] \
+                    [expr {max($ay1, $by1)}]]
+            }
+        }
+    }
+    set cuts {}
+    foreach item [concat $added $kept] {
+        if {[lindex $item 0] eq "via" && [via_cut [lindex $item 6]] eq "via4"} {
+            lappend cuts [lrange $item 4 5]
+        }
+    }
+    foreach item $added {
+        if {[lindex $item 0] ne "via" || [via_cut [lindex $item 6]] ne "via4"} continue
+        lassign [lrange $item 4 5] x y
+        foreach cut $cuts {
+            lassign $cut cx cy
+            if {($cx != $x || $cy != $y) && hypot($cx - $x, $cy - $y) < [dict get $cut_pitch via4]} {
+                lappend faults [list [expr {min($x, $cx)}] [expr {min($y, $cy)}] [expr {max($x, $cx)}] [expr {max($y, $cy)}]]
+            }
+        }
+    }
+    set near {}
+    foreach point [lrange $points 1 end-1] {
+        lassign $point name x y
+        foreach fault $faults {
+            lassign $fault a b c d
+            if {$x >= $a - 1000 && $x <= $c + 1000 && $y >= $b - 1000 && $y <= $d + 1000} {
+                lappend near "$x,$y"
+                break
+            }
+        }
+    }
+    if {[llength $faults] && ![llength $near]} {
+        # a fault at the path's ends: ban its second and last but one points
+        foreach point [list [lindex $points 1] [lindex $points end-1]] {
+            if {[llength $point]} {
+                lappend near "[lindex $point 1],[lindex $point 2]"
+            }
+        }
+        if {![llength $near]} {
+            return {unplaceable}
+        }
+    }
+    return $near
 }
 
 proc index_items {net_name items} {
@@ -1078,12 +1229,33 @@ proc redraw_net {net} {
             }
         }
         array unset ::refusal
+        set ::own_via4 {}
+        foreach item $keep {
+            if {[lindex $item 0] eq "via" && [via_cut [lindex $item 6]] eq "via4"} {
+                lappend ::own_via4 [lrange $item 4 5]
+            }
+        }
         set sources [part_anchors $keep [lindex $part 0] $part_areas $name $areas $type]
         set targets [part_anchors $keep $other_items $other_areas $name $areas $type]
         set result {}
-        foreach grow {12000 30000} {
+        set ::banned {}
+        foreach grow {12000 30000 80000} {
             set window [bbox_grow [concat $bad_rects $part_boxes] $grow]
-            set result [search $name $sources $targets $window $areas]
+            for {set try 0} {$try < 6} {incr try} {
+                set result [search $name $sources $targets $window $areas]
+                if {![llength $result]} break
+                lassign $result points source target
+                set near [self_faults [path_items $points $source $target $type $areas] $keep $points]
+                if {![llength $near]} break
+                if {$near eq "unplaceable"} {
+                    set result {}
+                    break
+                }
+                foreach position $near {
+                    dict set ::banned $position 1
+                }
+                set result {}
+            }
             if {[llength $result]} break
         }
         if {![llength $result]} {
@@ -1121,69 +1293,188 @@ proc redraw_net {net} {
         }
     }
     set keep [prune $keep $pins $ended]
+    # A via stack whose met3 wire was taken out can keep too little met3 for the layer's least area
+    # (0.24 um2): where the met3 that touches its pads lost wire and spans less than 0.3 um2, it gets the
+    # stacks' met3 fill, or the net keeps 1.1's wiring.
+    set links [point_links $keep $pins]
+    set filled {}
+    set removed_met3 {}
+    foreach item $original {
+        if {$item in $keep} continue
+        foreach rect [item_rects $item] {
+            if {[lindex $rect 0] eq "met3"} {
+                lappend removed_met3 $rect
+            }
+        }
+    }
+    for {set i 0} {$i < [llength $keep]} {incr i} {
+        set item [lindex $keep $i]
+        if {[lindex $item 0] ne "via"} continue
+        set points [item_points $item]
+        set k [lsearch -index 0 $points met3]
+        if {$k < 0} continue
+        lassign [lindex $points $k] - x y
+        if {[dict exists $filled "$x,$y"]} continue
+        # the met3 metal that touches the stack's pads, and its extent
+        set cluster [lmap rect [item_rects $item] { expr {[lindex $rect 0] eq "met3" ? $rect : [continue]} }]
+        set grown 1
+        while {$grown} {
+            set grown 0
+            foreach other $keep {
+                foreach rect [item_rects $other] {
+                    if {[lindex $rect 0] ne "met3" || $rect in $cluster} continue
+                    if {[rects_touch [list $rect] $cluster]} {
+                        lappend cluster $rect
+                        set grown 1
+                    }
+                }
+            }
+        }
+        if {![rects_touch $cluster $removed_met3]} continue
+        lassign [bbox_grow $cluster 0] cx0 cy0 cx1 cy1
+        if {($cx1 - $cx0) * double($cy1 - $cy0) >= 0.3e6} continue
+        set fill {}
+        foreach box {{-400 -165 400 165} {-165 -400 165 400}} {
+            lassign $box dx0 dy0 dx1 dy1
+            set rect [list [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+            if {[inside_areas {*}$rect $areas] && [ix_free met3 {*}$rect $name [spacing_at met3 $rect $areas]]} {
+                set fill [list patch $::layer(met3) NULL $type $x $y $dx0 $dy0 $dx1 $dy1]
+                break
+            }
+        }
+        if {![llength $fill]} {
+            index_items $name $original
+            return "not drawn: no room for the met3 fill of the via stack at\
+                ([ord::dbu_to_microns $x] [ord::dbu_to_microns $y])"
+        }
+        lappend keep $fill
+        dict set filled "$x,$y" 1
+    }
     index_items $name $keep
     write_items $net $keep
-    return "drawn: [llength $bad_rects] pieces out, $joins joins, [llength $original] items before, [llength $keep] after"
+    set pushed {}
+    foreach item $keep {
+        if {$item in $original} continue
+        foreach rect [item_rects $item] {
+            lassign $rect rect_layer a b c d
+            if {$rect_layer ni {met4 met5}} continue
+            foreach owner [ix_movable_owners $rect_layer $a $b $c $d $name [spacing_at $rect_layer [list $a $b $c $d] $areas]] {
+                dict set ::victims $owner $name 1
+                dict set pushed $owner 1
+            }
+        }
+    }
+    return "drawn: [dict size $pushed] signal nets pushed aside, [llength $bad_rects] pieces out, $joins joins, [llength $original] items before, [llength $keep] after"
 }
 
 # REDRAW
+# In passes: each pass draws every net in turn, then runs the router's check. Markers that name a drawn
+# trunk net and no movable signal net are faults of the drawing itself; markers between drawn trunk
+# wire and pushed signal wire are expected here, and the scratch step removes them. A net with a fault
+# of its own is left out of the next pass, which starts again from 1.1's wiring, so that no other net
+# keeps a path drawn around its wiring; the last pass ends with no such marker.
 set report [open $eco_dir/${draw_to}_nets.txt w]
-set drawn {}
+set own_via4 {}
 if {[info exists ::env(DRAW_ONLY)]} {
     set redraw [dict filter $redraw key {*}$::env(DRAW_ONLY)]
 }
 foreach name [dict keys $redraw] {
-    set net [$block findNet $name]
-    set before($name) [wire_items $net]
-    set status [redraw_net $net]
-    puts $report "$name: $status"
-    if {[info exists drawn_paths($name)]} {
-        foreach path $drawn_paths($name) {
-            puts $report "    path: $path"
+    set before($name) [wire_items [$block findNet $name]]
+}
+set left_out {}
+for {set pass 1} {$pass <= 6} {incr pass} {
+    set drawn {}
+    set victims {}
+    array unset drawn_paths
+    foreach name [dict keys $redraw] {
+        set net [$block findNet $name]
+        if {[dict exists $left_out $name]} {
+            set status "not drawn: [dict get $left_out $name]"
+        } else {
+            set status [redraw_net $net]
+        }
+        if {$pass == 1 || [string match "drawn*" $status] || [dict exists $left_out $name]} {
+            puts $report "pass $pass, $name: $status"
+        }
+        if {[info exists drawn_paths($name)]} {
+            foreach path $drawn_paths($name) {
+                puts $report "    path: $path"
+            }
+        }
+        if {[string match "drawn*" $status]} {
+            lappend drawn $name
         }
     }
-    puts "$name: $status"
-    if {[string match "drawn*" $status]} {
-        lappend drawn $name
-    }
-}
 
-# ROUTER CHECK
-# A drawn net that the router's check names in a marker gets its 1.1 wiring back, and the check runs
-# again, until no drawn net is named.
-for {set round 1} {$round <= 4} {incr round} {
-    set rpt $eco_dir/${draw_to}_drc_$round.rpt
+    set rpt $eco_dir/${draw_to}_drc_$pass.rpt
     detailed_route -check_only -no_timing -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
         -output_drc $rpt
     set named {}
-    set markers 0
     set channel [open $rpt]
     while {[gets $channel line] >= 0} {
-        if {[string match "*violation type*" $line]} {
-            incr markers
+        if {[regexp {violation type: (.*)} $line -> kind]} continue
+        if {![regexp {srcs:(.*)} $line -> sources]} continue
+        # the names as the database holds them, escaped brackets included
+        set sources [lmap source [regexp -all -inline {\S+} $sources] { regsub {^net:} $source "" }]
+        set pushed 0
+        foreach source $sources {
+            if {[dict exists $movable $source]} {
+                set pushed 1
+            }
         }
-        if {[regexp {srcs:(.*)} $line -> sources]} {
-            foreach source $sources {
-                set source [regsub {^net:} $source ""]
-                if {$source in $drawn} {
-                    lappend named $source
-                }
+        if {$pushed} continue
+        foreach source $sources {
+            if {$source in $drawn} {
+                lappend named $source
             }
         }
     }
     close $channel
     set named [lsort -unique $named]
-    puts "router check, round $round: $markers markers, drawn nets named: [join $named {, }]"
-    puts $report "router check, round $round: $markers markers, drawn nets named: [join $named {, }]"
+    puts $report "router check, pass $pass: [llength $drawn] nets drawn, named without a pushed signal net:\
+        [join $named {, }]"
+    puts "router check, pass $pass: [llength $drawn] nets drawn, named without a pushed signal net: [join $named {, }]"
     if {![llength $named]} break
     foreach name $named {
-        write_items [$block findNet $name] $before($name)
-        set drawn [lsearch -all -inline -not -exact $drawn $name]
-        puts $report "$name: 1.1's wiring back after a router marker"
+        dict set left_out $name "a router marker of its own in pass $pass"
+    }
+    # back to 1.1's wiring for the next pass
+    foreach name $drawn {
+        set net [$block findNet $name]
+        write_items $net $before($name)
+        index_items $name $before($name)
+    }
+    if {$pass == 6} {
+        set drawn {}
+        set victims {}
+        puts $report "no pass without a marker of the drawing's own: 1.1's wiring throughout"
     }
 }
+
+# HAND-OVER
+# The scratch step routes the pushed signal nets again with the trunk held, and the splice step writes
+# their wiring back, runs the router's check and gives 1.1's wiring back where it fails.
 close $report
-puts "[llength $drawn] of [dict size $redraw] nets drawn"
+puts "[llength $drawn] of [dict size $redraw] nets drawn, [dict size $victims] signal nets pushed aside"
+set channel [open $eco_dir/${draw_to}_victims.txt w]
+dict for {victim pushers} $victims {
+    puts $channel [list $victim {*}[dict keys $pushers]]
+}
+close $channel
+set channel [open $eco_dir/${draw_to}_trunk.txt w]
+foreach name $trunk_names {
+    puts $channel $name
+}
+close $channel
+set channel [open $eco_dir/${draw_to}_before.txt w]
+foreach name $drawn {
+    puts $channel $name
+    foreach item $before($name) {
+        puts $channel [item_text $item]
+    }
+    puts $channel ""
+}
+close $channel
 
 write_off_rule $trunk $eco_dir/${draw_to}_off_rule.txt
 save_stage trunk_eco/$draw_to

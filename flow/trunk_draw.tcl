@@ -67,7 +67,7 @@ proc ix_drop_owner {owner} {
 # Whether a rectangle on a layer may stand: no shape of another owner within the spacing, and no shape
 # of the owner itself closer than the layer's own spacing without touching it.
 # Returns 1 where the rectangle may stand, 0 where it may not, and 2 where only wire of signal nets that
-# may be routed again (movable) stands in the way on met4 or met5.
+# may be routed again (movable) stands in the way on met2 to met5.
 proc ix_free {name x0 y0 x1 y1 owner spacing} {
     global bucket shape grid drc_spacing
     set result 1
@@ -85,7 +85,7 @@ proc ix_free {name x0 y0 x1 y1 owner spacing} {
                         return 0
                     }
                 } elseif {hypot($dx, $dy) < $spacing} {
-                    if {$name ni {met4 met5} || ![dict exists $::movable $shape_owner]} {
+                    if {$name ni {met2 met3 met4 met5} || ![dict exists $::movable $shape_owner]} {
                         return 0
                     }
                     set result 2
@@ -96,7 +96,7 @@ proc ix_free {name x0 y0 x1 y1 owner spacing} {
     return $result
 }
 
-# The movable nets whose met4 or met5 shapes lie closer to a rectangle than the spacing
+# The movable nets whose shapes lie closer to a rectangle than the spacing
 proc ix_movable_owners {name x0 y0 x1 y1 owner spacing} {
     global bucket shape grid
     set found {}
@@ -1357,7 +1357,7 @@ proc redraw_net {net} {
         if {$item in $original} continue
         foreach rect [item_rects $item] {
             lassign $rect rect_layer a b c d
-            if {$rect_layer ni {met4 met5}} continue
+            if {$rect_layer ni {met2 met3 met4 met5}} continue
             foreach owner [ix_movable_owners $rect_layer $a $b $c $d $name [spacing_at $rect_layer [list $a $b $c $d] $areas]] {
                 dict set ::victims $owner $name 1
                 dict set pushed $owner 1

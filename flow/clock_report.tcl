@@ -23,7 +23,11 @@ foreach net [$block getNets] {
         break
     }
 }
-if {$routed} {
+if {$routed && [info exists ::env(REPORT_SPEF)]} {
+    # A release database after 1.0's is extracted by its own stage: REPORT_SPEF names that extraction,
+    # with %CORNER% for the corner.
+    read_spef [string map [list %CORNER% $corner] $::env(REPORT_SPEF)]
+} elseif {$routed} {
     read_spef [routed_spef $stage $corner]
 } else {
     estimate_parasitics -placement

@@ -353,8 +353,9 @@ puts "[dict size $redraw] trunk nets to redraw with the crowded ones"
 # CONNECTIVITY
 # As the router's check joins wire: at the points of its paths. A segment has its two ends, a via a
 # point on each of its layers and a notch fill its one point; two items meet where they share a point
-# on a layer, or where a point of one lies on a segment of the other. An item meets a pin where one of
-# its points lies in a shape of the pin on that layer.
+# on a layer, or where a point of one lies on a segment of the other; a notch fill meets what lies at its
+# point, but joins nothing. An item meets a pin where one of its points lies in a shape of the pin on
+# that layer.
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -442,7 +443,8 @@ proc point_links {items pins} {
         foreach point [lindex $points $i] {
             set here {}
             for {set j 0} {$j < $count} {incr j} {
-                if {$j == $i} continue
+                # a notch fill joins nothing: the router's check counts no connection through it
+                if {$j == $i || [lindex $items $j 0] eq "patch"} continue
                 if {$point in [lindex $points $j] || [on_segment $point [lindex $items $j]]} {
                     lappend here [list item $j]
                     continue
@@ -470,7 +472,7 @@ proc point_links {items pins} {
         if {[lindex $items $i 0] eq "segment"} {
             set along {}
             for {set j 0} {$j < $count} {incr j} {
-                if {$j == $i} continue
+                if {$j == $i || [lindex $items $j 0] eq "patch"} continue
                 foreach other [lindex $points $j] {
                     if {[on_segment $other [lindex $items $i]]} {
                         lappend along [list item $j]
@@ -1382,7 +1384,8 @@ foreach name [dict keys $redraw] {
     set before($name) [wire_items [$block findNet $name]]
 }
 set left_out {}
-for {set pass 1} {$pass <= 6} {incr pass} {
+set last_pass [expr {[info exists ::env(DRAW_PASSES)] ? $::env(DRAW_PASSES) : 6}]
+for {set pass 1} {$pass <= $last_pass} {incr pass} {
     set drawn {}
     set victims {}
     array unset drawn_paths
@@ -1444,7 +1447,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
         write_items $net $before($name)
         index_items $name $before($name)
     }
-    if {$pass == 6} {
+    if {$pass == $last_pass} {
         set drawn {}
         set victims {}
         puts $report "no pass without a marker of the drawing's own: 1.1's wiring throughout"

@@ -1154,7 +1154,51 @@ proc bbox_grow {rects grow} {
     return [list [expr {int($x0 - $grow)}] [expr {int($y0 - $grow)}] [expr {int($x1 + $grow)}] [expr {int($y1 + $grow)}]]
 }
 
-proc redraw_net {net} {
+# Rectangles in groups whose members lie within the distance of another member
+proc piece_groups {rects distance} {
+    set groups {}
+    foreach rect $rects {
+        lassign $rect - x0 y0 x1 y1
+        set joined {}
+        set rest {}
+        foreach group $groups {
+            set near 0
+            foreach other $group {
+                lassign $other - a b c d
+                if {hypot(max(0, $a - $x1, $x0 - $c), max(0, $b - $y1, $y0 - $d)) <= $distance} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} {
+                lappend joined {*}$group
+            } else {
+                lappend rest $group
+            }
+        }
+        lappend joined $rect
+        set groups [concat $rest [list $joined]]
+    }
+    return $groups
+}
+
+# The pieces of a net that the check refuses, as rectangles
+proc bad_pieces {net} {
+    set name [$net getName]
+    set areas [pin_areas $net 2.0]
+    set bad {}
+    foreach item [wire_items $net] {
+        set rect [lindex [item_rects $item] 0]
+        if {[lindex $item 0] ne "via" && ([off_rule $rect $areas] || \
+                ([lindex $item 0] eq "segment" && [crowded $rect $name $areas]))} {
+            lappend bad $rect
+        }
+    }
+    return $bad
+}
+
+# With ONLY, a list of such rectangles, only those pieces are taken out.
+proc redraw_net {net {only {}}} {
     global redraw_log
     set name [$net getName]
     set original [wire_items $net]
@@ -1166,7 +1210,8 @@ proc redraw_net {net} {
     foreach item $original {
         set rect [lindex [item_rects $item] 0]
         if {[lindex $item 0] ne "via" && ([off_rule $rect $areas] || \
-                ([lindex $item 0] eq "segment" && [crowded $rect $name $areas]))} {
+                ([lindex $item 0] eq "segment" && [crowded $rect $name $areas])) && \
+                (![llength $only] || $rect in $only)} {
             lappend bad_rects $rect
         } else {
             lappend keep $item
@@ -1395,6 +1440,25 @@ for {set pass 1} {$pass <= $last_pass} {incr pass} {
             set status "not drawn: [dict get $left_out $name]"
         } else {
             set status [redraw_net $net]
+            # A net that cannot be drawn whole is drawn piece by piece: its pieces off the rule in
+            # groups that lie within 5 um of each other, each group taken out and joined on its own.
+            if {![string match "drawn*" $status]} {
+                set groups [piece_groups [bad_pieces $net] 5000]
+                if {[llength $groups] > 1} {
+                    set parts_drawn 0
+                    foreach group $groups {
+                        set part_status [redraw_net $net $group]
+                        if {[string match "drawn*" $part_status]} {
+                            incr parts_drawn
+                        }
+                        lappend group_status $part_status
+                    }
+                    if {$parts_drawn} {
+                        set status "drawn in part: $parts_drawn of [llength $groups] groups of pieces; [join $group_status {; }]"
+                    }
+                    unset group_status
+                }
+            }
         }
         if {$pass == 1 || [string match "drawn*" $status] || [dict exists $left_out $name]} {
             puts $report "pass $pass, $name: $status"

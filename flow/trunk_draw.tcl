@@ -161,13 +161,15 @@ set trunk [trunk_nets]
 set trunk_names [lmap net $trunk { $net getName }]
 
 # MOVABLE NETS
-# Signal nets that the drawing may push aside on met4 and met5, to be routed again by the scratch step
-# with the trunk held: not special, not a clock net, not a net with a block pin.
+# Nets that the drawing may push aside on met2 to met5, to be routed again by the scratch step with the
+# trunk held: not special, not a trunk net, not a net with a block pin. The clock's leaf nets (from a
+# leaf buffer or clock gate to its registers) are movable; their wire is short, and the clock-tree
+# check reads skew and insertion on the result.
 set movable {}
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} continue
-    if {[string match clock_* $name] || [string match clk_* $name] || $name in $trunk_names} continue
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [llength [$net getBTerms]]} continue
+    if {$name in $trunk_names} continue
     dict set movable $name 1
 }
 

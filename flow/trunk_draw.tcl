@@ -67,7 +67,8 @@ proc ix_drop_owner {owner} {
 # Whether a rectangle on a layer may stand: no shape of another owner within the spacing, and no shape
 # of the owner itself closer than the layer's own spacing without touching it.
 # Returns 1 where the rectangle may stand, 0 where it may not, and 2 where only wire of signal nets that
-# may be routed again (movable) stands in the way on met2 to met5.
+# may be routed again (movable) stands in the way on met2 to met5. On 0, last_block names the layer and
+# the owner that stood in the way, for the report of a stack that cannot stand.
 proc ix_free {name x0 y0 x1 y1 owner spacing} {
     global bucket shape grid drc_spacing
     set result 1
@@ -82,10 +83,12 @@ proc ix_free {name x0 y0 x1 y1 owner spacing} {
                 set dy [expr {max(0, $b - $y1, $y0 - $d)}]
                 if {$shape_owner eq $owner} {
                     if {($dx > 0 || $dy > 0) && hypot($dx, $dy) < $drc_spacing($name)} {
+                        set ::last_block "$name own wire"
                         return 0
                     }
                 } elseif {hypot($dx, $dy) < $spacing} {
                     if {$name ni {met2 met3 met4 met5} || ![dict exists $::movable $shape_owner]} {
+                        set ::last_block "$name $shape_owner"
                         return 0
                     }
                     set result 2
@@ -706,6 +709,7 @@ proc stack_items {items name x y pin_areas net_name areas type} {
         }
         if {![ix_free $pad_layer $a $b $c $d $net_name [spacing_at $pad_layer [list $a $b $c $d] $areas]]} {
             incr ::refusal($pad_layer)
+            dict incr ::blockers $::last_block
             return {}
         }
     }
@@ -1278,6 +1282,7 @@ proc redraw_net {net {only {}}} {
             }
         }
         array unset ::refusal
+        set ::blockers {}
         set ::own_via4 {}
         foreach item $keep {
             if {[lindex $item 0] eq "via" && [via_cut [lindex $item 6]] eq "via4"} {
@@ -1311,9 +1316,11 @@ proc redraw_net {net {only {}}} {
             index_items $name $original
             set pin_names [lmap pin [lindex $part 1] { lindex $pins $pin 0 }]
             set refusals [join [lmap {k v} [array get ::refusal] { string cat "$k $v" }] {, }]
+            set held [join [lmap {k v} $::blockers { string cat "$k ($v)" }] {, }]
             array unset ::refusal
             return "not drawn: no rule path from the part with [join $pin_names {, }]\
-                ([llength $sources] anchors) to the rest of the net ([llength $targets] anchors); stacks refused: $refusals"
+                ([llength $sources] anchors) to the rest of the net ([llength $targets] anchors); stacks refused: $refusals;\
+                stack pads held by: $held"
         }
         lassign $result points source target
         set added [path_items $points $source $target $type $areas]
@@ -1424,6 +1431,9 @@ proc redraw_net {net {only {}}} {
 # keeps a path drawn around its wiring; the last pass ends with no such marker.
 set report [open $eco_dir/${draw_to}_nets.txt w]
 set own_via4 {}
+set banned {}
+set blockers {}
+set last_block {}
 if {[info exists ::env(DRAW_ONLY)]} {
     set redraw [dict filter $redraw key {*}$::env(DRAW_ONLY)]
 }

@@ -281,18 +281,29 @@ trunk: $(TRUNK_DIR)/rxdsp.def $(TRUNK_DIR)/rxdsp.v $(TRUNK_DIR)/rxdsp.gds
 DRAW_DIR := $(RELEASE_DIR)
 DRAW_COMMON := flow/trunk_items.tcl $(TRUNK_COMMON)
 
-$(eval $(call content_stamp,trunk_draw,flow/trunk_draw.tcl $(DRAW_COMMON) $(BUILD_DIR)/17_trunk.odb))
-$(TRUNK_ECO_DIR)/draw.odb: $(STAMP_DIR)/trunk_draw.sum
-	@mkdir -p $(TRUNK_ECO_DIR)
-	$(call timed,trunk_draw,TRUNK_FROM=17_trunk TRUNK_TO=draw $(call lay_out,flow/trunk_draw.tcl))
-
-$(eval $(call content_stamp,trunk_scratch,flow/trunk_scratch.tcl $(DRAW_COMMON) $(TRUNK_ECO_DIR)/draw.odb))
-$(TRUNK_ECO_DIR)/victims_routed.txt: $(STAMP_DIR)/trunk_scratch.sum
-	$(call timed,trunk_scratch,$(call lay_out,flow/trunk_scratch.tcl))
-
-$(eval $(call content_stamp,trunk_splice,flow/trunk_splice.tcl $(DRAW_COMMON) $(TRUNK_ECO_DIR)/draw.odb $(TRUNK_ECO_DIR)/victims_routed.txt))
-$(TRUNK_ECO_DIR)/spliced.odb: $(STAMP_DIR)/trunk_splice.sum
-	$(call timed,trunk_splice,$(call lay_out,flow/trunk_splice.tcl))
+# The drawing, the scratch route and the splice run in rounds: the splice step's timing guard holds
+# back the changed nets that bring a path within its margin (draw_exclude.txt), and the next round
+# draws again from 1.1's database without them, until a round holds nothing back.
+DRAW_SCRIPTS := flow/trunk_draw.tcl flow/trunk_scratch.tcl flow/trunk_splice.tcl flow/extract.tcl
+$(eval $(call content_stamp,trunk_draw,$(DRAW_SCRIPTS) $(DRAW_COMMON) $(BUILD_DIR)/17_trunk.odb))
+$(TRUNK_ECO_DIR)/spliced.odb: $(STAMP_DIR)/trunk_draw.sum
+	@mkdir -p $(TRUNK_ECO_DIR) $(LOG_DIR)
+	@rm -f $(TRUNK_ECO_DIR)/draw_exclude.txt $(TRUNK_ECO_DIR)/guard_clean
+	@start=$$(date +%s); \
+	for round in 1 2 3 4 5 6; do \
+		for step in draw scratch splice; do \
+			echo "trunk_$$step, round $$round: started, log in $(LOG_DIR)/trunk_$${step}_$$round.log"; \
+			TRUNK_FROM=17_trunk TRUNK_TO=draw $(call lay_out,flow/trunk_$$step.tcl) \
+				> $(LOG_DIR)/trunk_$${step}_$$round.log 2>&1 || { tail -20 $(LOG_DIR)/trunk_$${step}_$$round.log; exit 1; }; \
+		done; \
+		grep '^timing guard' $(LOG_DIR)/trunk_splice_$$round.log; \
+		cp $(TRUNK_ECO_DIR)/draw_nets.txt $(TRUNK_ECO_DIR)/draw_nets_$$round.txt; \
+		cp $(TRUNK_ECO_DIR)/spliced.txt $(TRUNK_ECO_DIR)/spliced_$$round.txt; \
+		if [ -f $(TRUNK_ECO_DIR)/guard_clean ]; then \
+			echo "trunk_draw $$(( $$(date +%s) - start )) s, $$round rounds" >> $(BUILD_DIR)/runtimes.txt; exit 0; \
+		fi; \
+	done; \
+	echo "the timing guard held nets back in each of 6 rounds"; exit 1
 
 $(eval $(call content_stamp,draw_finish,flow/trunk_finish.tcl flow/extract.tcl $(TRUNK_COMMON) $(TRUNK_ECO_DIR)/spliced.odb))
 $(BUILD_DIR)/18_draw.odb $(DRAW_DIR)/spef/ss_100C_1v60.spef &: $(STAMP_DIR)/draw_finish.sum

@@ -168,13 +168,48 @@ set trunk_names [lmap net $trunk { $net getName }]
 # trunk held: not special, not a trunk net, not a net with a block pin. The clock's leaf nets (from a
 # leaf buffer or clock gate to its registers) are movable; their wire is short, and the clock-tree
 # check reads skew and insertion on the result.
+# The timing guard of the splice step may hold back trunk nets from drawing and signal nets from being
+# pushed, in draw_exclude.txt ("trunk NAME" or "signal NAME" a line), for the next round of the stage.
+set excluded_trunk {}
+set excluded_signal {}
+if {[file exists $eco_dir/draw_exclude.txt]} {
+    set channel [open $eco_dir/draw_exclude.txt]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^(trunk|signal) (\S+)} $line -> kind name]} {
+            dict set excluded_$kind $name 1
+        }
+    }
+    close $channel
+}
+puts "held back by the timing guard: [dict size $excluded_trunk] trunk nets, [dict size $excluded_signal] signal nets"
+
+# A net whose setup slack at the slow corner, on 1.1's extraction, is under push_slack is held too:
+# its wire is not lengthened by a detour.
+set push_slack 0.15
+read_spef $build_dir/trunk/spef/ss_100C_1v60.spef
 set movable {}
+set held_by_slack 0
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [llength [$net getBTerms]]} continue
-    if {$name in $trunk_names} continue
+    if {$name in $trunk_names || [dict exists $excluded_signal $name]} continue
+    set worst 1e9
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {![llength $pin]} continue
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst < $push_slack} {
+        incr held_by_slack
+        continue
+    }
     dict set movable $name 1
 }
+puts "[dict size $movable] movable nets, $held_by_slack held for their setup slack"
 
 # The nets to redraw, with their pieces off the rule
 set redraw {}
@@ -319,11 +354,18 @@ foreach blockage [$block getObstructions] {
 }
 puts "[dict size $redraw] trunk nets to redraw, $shape_count shapes indexed"
 
-# Crowded rule pieces: those within the rule's spacing of a shape of another net that is not movable
+# Crowded rule pieces: those within the rule's spacing of a shape of another net that is not movable.
+# A crowded piece longer than 50 um is left as it is: drawn again, the 334 um met5 run at the top of
+# the symbol tree (clock_trunk_repeater1_net) slowed every stage below it by 15 to 21 ps at the slow
+# corner and cost 0.088 ns of setup slack (runs/22).
+set crowded_limit 50000
 proc crowded {rect net_name areas} {
-    global bucket shape grid rule_spacing trunk_names
+    global bucket shape grid rule_spacing trunk_names crowded_limit
     lassign $rect name x0 y0 x1 y1
     if {$name ni {met4 met5} || [inside_areas $x0 $y0 $x1 $y1 $areas]} {
+        return 0
+    }
+    if {max($x1 - $x0, $y1 - $y0) > $crowded_limit} {
         return 0
     }
     set reach $rule_spacing($name)
@@ -786,6 +828,12 @@ set die_limits [list [expr {[$die xMin] + 2000}] [expr {[$die yMin] + 2000}] [ex
 set met4_tracks [[$block findTrackGrid $layer(met4)] getGridX]
 # A step that pushes signal wire aside costs 8 um more, so that the path takes free room where it can.
 set push_cost 8000
+# The longest path drawn for one join, 150 um. Unbounded, the search took detours that added 25 to 27
+# fF to clock_trunk_repeater3_net and clock_sb_repeater1_net and 20 ps to each stage's delay at the
+# slow corner, and setup fell from +0.081 to +0.024 ns (runs/22); the splice step's timing guard
+# holds back what still costs too much.
+set path_limit 150000
+set long_path 0
 set met5_tracks [[$block findTrackGrid $layer(met5)] getGridY]
 
 proc grid_values {tracks low high extra} {
@@ -1299,6 +1347,17 @@ proc redraw_net {net {only {}}} {
                 set result [search $name $sources $targets $window $areas]
                 if {![llength $result]} break
                 lassign $result points source target
+                # a detour loads the tree: a path longer than path_limit is refused
+                set length 0
+                for {set k 1} {$k < [llength $points]} {incr k} {
+                    set length [expr {$length + abs([lindex $points $k 1] - [lindex $points $k-1 1]) + \
+                        abs([lindex $points $k 2] - [lindex $points $k-1 2])}]
+                }
+                if {$length > $::path_limit} {
+                    set result {}
+                    set ::long_path $length
+                    break
+                }
                 set near [self_faults [path_items $points $source $target $type $areas] $keep $points]
                 if {![llength $near]} break
                 if {$near eq "unplaceable"} {
@@ -1318,6 +1377,12 @@ proc redraw_net {net {only {}}} {
             set refusals [join [lmap {k v} [array get ::refusal] { string cat "$k $v" }] {, }]
             set held [join [lmap {k v} $::blockers { string cat "$k ($v)" }] {, }]
             array unset ::refusal
+            if {$::long_path} {
+                set pin_names [lmap pin [lindex $part 1] { lindex $pins $pin 0 }]
+                set detour [format %.1f [ord::dbu_to_microns $::long_path]]
+                set ::long_path 0
+                return "not drawn: the shortest rule path from the part with [join $pin_names {, }] is $detour um long, over the limit"
+            }
             return "not drawn: no rule path from the part with [join $pin_names {, }]\
                 ([llength $sources] anchors) to the rest of the net ([llength $targets] anchors); stacks refused: $refusals;\
                 stack pads held by: $held"
@@ -1450,6 +1515,8 @@ for {set pass 1} {$pass <= $last_pass} {incr pass} {
         set net [$block findNet $name]
         if {[dict exists $left_out $name]} {
             set status "not drawn: [dict get $left_out $name]"
+        } elseif {[dict exists $excluded_trunk $name]} {
+            set status "not drawn: held back by the splice step's timing guard"
         } else {
             set status [redraw_net $net]
             # A net that cannot be drawn whole is drawn piece by piece: its pieces off the rule in

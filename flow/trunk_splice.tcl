@@ -8,7 +8,7 @@ source flow/trunk_items.tcl
 # signal net, that net's group (the trunk nets and the signal nets they pushed, joined through each
 # other) gets its wiring of 1.1 back, and the check runs again.
 set ::clock_tree_built 1
-open_stage trunk_eco/draw func
+open_stage trunk_eco/draw func $corners
 set block [ord::get_db_block]
 set eco_dir $build_dir/trunk_eco
 set report [open $eco_dir/spliced.txt w]
@@ -125,6 +125,132 @@ for {set round 1} {$round <= 5} {incr round} {
         restore [group_of $name] "as the router's check named $name"
     }
 }
+# TIMING GUARD
+# The spliced layout is extracted at the three corners as sign-off extracts it. A changed net (drawn
+# trunk net or rerouted net) on a path with less than slack_margin of setup or hold slack, on the
+# clock path of the latest or the earliest symbol-clock register when the insertion or the skew at the
+# slow corner comes within clock_margin of its limit, or a drawn trunk net with a load above the clock
+# transition limit less clock_margin, is held back in draw_exclude.txt, and the stage runs again
+# from the drawing (the Makefile's loop). guard_clean marks a round that held nothing back.
+set slack_margin 0.03
+set clock_margin 0.01
+set unchanged [dict keys $restored]
+proc changed_name {name} {
+    global before pushers restored
+    # a timing report writes names unescaped; the database holds escaped brackets
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        if {([dict exists $before $candidate] || [dict exists $pushers $candidate]) && ![dict exists $restored $candidate]} {
+            return $candidate
+        }
+    }
+    return ""
+}
+proc path_nets {delay} {
+    global slack_margin
+    set text [report_checks -path_delay $delay -group_path_count 200 -endpoint_path_count 1 -slack_max $slack_margin \
+        -fields {net} -format full_clock_expanded -digits 3]
+    set nets {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s+(\S+) \(net\)\s*$} $line -> net]} {
+            dict set nets $net 1
+        }
+    }
+    return [dict keys $nets]
+}
+proc clock_path_nets {pin} {
+    set nets {}
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} break
+        lappend nets [get_full_name $net]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} break
+        set next {}
+        foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+            if {[llength [get_property $input clocks]] && [get_property $input is_clock]} {
+                set next $input
+            }
+        }
+        if {![llength $next]} {
+            foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+                if {[llength [get_property $input clocks]]} {
+                    set next $input
+                    break
+                }
+            }
+        }
+        if {![llength $next]} break
+        set pin $next
+    }
+    return $nets
+}
+
+file delete -force $eco_dir/guard_clean
+read_extraction $eco_dir/spliced_spef
+set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+set suspects [concat [path_nets max] [path_nets min]]
+set_propagated_clock [all_clocks]
+set latest -1e9
+set earliest 1e9
+foreach pin [all_registers -clock clk_sym -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    if {$arrival > $latest} {
+        set latest $arrival
+        set last $pin
+    }
+    if {$arrival < $earliest} {
+        set earliest $arrival
+        set first $pin
+    }
+}
+set skew [expr {$latest - $earliest}]
+if {$latest > 4.5 - $clock_margin || $skew > 0.6 - $clock_margin} {
+    lappend suspects {*}[clock_path_nets $last]
+    if {$skew > 0.6 - $clock_margin} {
+        lappend suspects {*}[clock_path_nets $first]
+    }
+}
+set slews {}
+foreach name [dict keys $before] {
+    if {[dict exists $restored $name]} continue
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"] {
+        foreach property {slew_max_rise slew_max_fall} {
+            set value [get_property $pin $property]
+            if {[string is double -strict $value] && $value > $worst} {
+                set worst $value
+            }
+        }
+    }
+    if {$worst > 0.40 - $clock_margin} {
+        lappend suspects $name
+        lappend slews [format "%s %.3f ns" $name $worst]
+    }
+}
+set held {}
+foreach name [lsort -unique $suspects] {
+    set changed_as [changed_name $name]
+    if {$changed_as ne ""} {
+        dict set held $changed_as 1
+    }
+}
+puts $report [format "timing guard: setup %.3f ns, hold %.3f ns, insertion %.3f ns and skew %.3f ns at the slow corner, clock slews over the margin: %s" \
+    $setup $hold $latest $skew [join $slews {, }]]
+puts [format "timing guard: setup %.3f ns, hold %.3f ns, insertion %.3f ns, skew %.3f ns, %d changed nets held back" \
+    $setup $hold $latest $skew [dict size $held]]
+set channel [open $eco_dir/draw_exclude.txt a]
+foreach name [dict keys $held] {
+    set kind [expr {[dict exists $before $name] ? "trunk" : "signal"}]
+    puts $channel "$kind $name"
+    puts $report "held back by the timing guard: $kind $name"
+}
+close $channel
+if {![dict size $held]} {
+    close [open $eco_dir/guard_clean w]
+}
+
 set kept_trunk [lmap name [dict keys $before] { expr {[dict exists $restored $name] ? [continue] : $name} }]
 set kept_signal [lmap name [dict keys $pushers] { expr {[dict exists $restored $name] ? [continue] : $name} }]
 puts $report "kept: [llength $kept_trunk] drawn trunk nets, [llength $kept_signal] signal nets routed again"

@@ -108,6 +108,19 @@ foreach row $group_rows {
     puts $out [format "%-8s %-8s %-10s %6d %9.3f %9.3f %9.3f" $group $clock $corner $count $least $most $mean]
 }
 puts $out ""
+
+# REFERENCE REGISTERS
+# The constraints count the port budgets from the register nearest the mean clock arrival
+# (at_mean_arrival of sign-off's constraint helpers): that register, its arrival midway between
+# early and late, and the mean that it stands for.
+puts $out [format "%-9s %-8s %-10s %9s %9s  %s" reference clock corner "mean ns" "pin ns" pin]
+foreach clock {clk_sym clk_reg} {
+    set pin [lindex [at_mean_arrival $clock] 3]
+    set midway [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+    puts $out [format "%-9s %-8s %-10s %9.3f %9.3f  %s" reference $clock $corner [mean_clock_arrival $clock] $midway \
+        [get_full_name $pin]]
+}
+puts $out ""
 close $out
 report_clock_skew -digits 3 >> $build_dir/reports/clock_${stage}_$corner.txt
 set channel [open $build_dir/reports/clock_${stage}_$corner.txt]

@@ -85,12 +85,12 @@ and N, commits 878fcf0 and 76e6f3b). A row stays open until the test or run name
        first full pass and refined by rows CR-1 to CR-3.
      - own insertion and skew script at every corner after the clock tree
        and after routing; trunk grade check
-     - partly: on version 1.1's layout (run O, the revised tree of
-       flow/cts_designed.tcl and the trunk ECO) insertion and skew pass at
-       every corner (4.149 ns and 0.570 ns at ss by the own check) and
-       sign-off's 150 ps at typical passes (clocks 16 of 16); the trunk rule
-       fails with 100 short wires off it and 6 within its spacing (runs 17,
-       19 and 21)
+     - partly: on version 1.2's layout (run P, the revised tree of
+       flow/cts_designed.tcl, the trunk ECO and the drawn trunk) insertion
+       and skew pass at every corner (4.196 ns and 0.570 ns at ss by the own
+       check) and sign-off's 150 ps at typical passes (16 of 16 (pass; 147.4 ps at typical against 150 ps)); the trunk
+       rule fails with 22 short wires off it and 2 within its spacing (runs
+       17, 19, 21 and 22)
    * - DR-7
      - After a symbol-domain reset the history and delay SRAMs hold old
        words that feed the LMS, an offset near 4096 reads words already
@@ -233,10 +233,12 @@ and N, commits 878fcf0 and 76e6f3b). A row stays open until the test or run name
      - open: with every tree cell held clear of the straps, the trunk held to
        met4 and met5 and routed first, 1.0 (run L) leaves 468 wires off the
        rule and 11 within its spacing (runs/17, runs/19, runs/20); 1.1's
-       metal-only ECO (run O, runs/21) leaves 100 and 6: met5 pieces kept at
-       the default width by another trunk net, the net's own run or a strap
-       on the next track, jogs on met1 to met3 to pins beyond the 2 um reach
-       (0.28 mm), and two pairs of trunk nets 2.32 to 3.01 um apart
+       metal-only ECO (run O, runs/21) leaves 100 and 6; 1.2's drawn trunk
+       (run P, runs/22) leaves 22 and 2: 6 pins whose via stack a supply
+       strap holds, 3 pins held by another trunk net's or their own wire,
+       3 joins over the drawing's 150 um path limit, and the top net's met5
+       line ends 2.32 um apart, which the first full drawing moved with a
+       setup miss of 7 ps
    * - CR-3
      - The revised budget does not close. A gated register near (2500, 600)
        um is reached from the root at (1257, 910) um through six

@@ -9,20 +9,20 @@ the folder that ``make handoff`` writes, build/rxdsp/handoff/. These notes
 give what the chip needs from the block and what the block needs from the
 chip.
 
-The block is version 1.1: version 1.0's layout with its clock-trunk wires
-mended by a metal-only ECO, whose flow is that of commit fc09b09 (runs
-record "Version 1.1: clock-trunk ECO"). Cells, placement, netlist, pins and
-outline are 1.0's, as sign-off's [frozen] check confirms, so the pins, scan
-chains, supply and integration rules below hold for both versions. The
-hand-off set is written from the ECO's database, and run O, the release
-build of 1.1 on a fresh clone from an empty build folder, gives its
-sign-off figures: setup +0.082 ns at ss_100C_1v60, hold +0.097 ns, 279.8
-mW, 14.0 mV of drop, insertion 4.149 ns and skew 0.570 ns at ss. Tables
-that name run L (commit 878fcf0) are from 1.0's layout, whose figures runs
-N and O repeated; the ECO changes wire alone, and moved setup by +8 ps and
-skew at ss by -9 ps. A table or paragraph that names run H (commit 2421640)
-refers to an earlier layout with the tool's clock tree. Each table names
-its source.
+The block is version 1.2: version 1.1's layout with the clock trunk's
+remaining faults drawn by script and the signal nets beside the drawn wire
+routed again (runs record "Version 1.2: drawn clock trunk"). Cells,
+placement, netlist, pins and outline are 1.0's, as sign-off's [frozen]
+check confirms, so the pins, scan chains, supply and integration rules
+below hold for versions 1.0 to 1.2. The hand-off set is written from the
+drawn trunk's database. Run P, the release build of 1.2 on a fresh clone
+of commit 575d140 from an empty build folder, gives its sign-off figures:
+setup +0.0616 ns at ss_100C_1v60, hold +0.0964 ns, 279.9 mW,
+14.0 mV (0.78%) mV of drop, insertion 4.196 ns and skew 0.570 ns at ss. The
+tables below are from run P unless they name another run. A table or
+paragraph that names run H (commit 2421640) refers to an earlier layout
+with the tool's clock tree, and one that names run L (commit 878fcf0) to
+1.0's layout.
 
 Hand-off set
 ------------
@@ -58,7 +58,7 @@ Hand-off set
        were written from, and how to run the grade set-up
 
 The timing views are written in one session per corner from the routed
-database, on the ECO's extraction of that corner, which is made by OpenROAD
+database, on the drawn trunk stage's extraction of that corner, which is made by OpenROAD
 with the kit's rules and contact resistance as sign-off makes it; the SPEF
 files are that extraction. The
 SDC files are written from flow/constraints with every value resolved: the
@@ -93,8 +93,10 @@ Pins
 
 Positions are those of the pin centres in um from the block's lower-left
 corner, taken along the edge (y on the west and east edges, x on the south
-and north edges). The table is written by flow/pin_table.py from run L's final
-DEF, and ``make handoff`` writes the same table to pins.rst. Signal pins are
+and north edges). The table is written by flow/pin_table.py from run P's
+released DEF, and ``make handoff`` writes the same table to pins.rst (run
+P's pins.rst holds every row below; the pins are 1.0's, which [frozen]
+keeps). Signal pins are
 0.3 um wide on met3 and met4 and 0.14 um on met2. Where a bus has bits on
 two layers, each layer has a row. Bits that share a range with other ports
 are interleaved, and the LEF gives the position of each bit.
@@ -308,8 +310,8 @@ the block at the pins on the west and east edges, where it meets the end
 of every strap. The north and south pins lie inside the obstruction, and the
 VPWR ones behind the VGND ring. Sign-off's drop analysis takes all 258 pin
 shapes as ideal sources and finds 14.0 mV (0.78%) on each rail. Fed at the
-50 west and east pins of each net alone (``make edge-drop``), the block
-drops 14.9 mV (0.83%) at 279.7 mW with 8 mW a SRAM. The limit of 2% is
+50 west and east pins of each net alone (``make edge-drop`` on run P's
+layout), the block drops 14.9 mV (0.83%) at 279.9 mW with 8 mW a SRAM. The limit of 2% is
 shared with the chip's grid, which then has 1.2 points of the supply.
 
 Clocks
@@ -340,9 +342,10 @@ balances its launch and capture against the mean arrival in the first table
 below.
 
 .. list-table:: Arrival at the reference register of the port budgets, midway
-   between early and late, on run L's routed database: the reference
-   registers that sign-off's constraints of run L name, timed by the layout
-   tool on the ECO's extraction, which is sign-off's
+   between early and late, on run P's released database: the register
+   nearest the mean arrival that sign-off's constraints name, timed by the
+   layout tool on the drawn trunk's extraction, which is sign-off's
+   (``make clock-report`` at commit f75fd77 on run P's build)
    :header-rows: 1
 
    * - clock
@@ -350,17 +353,17 @@ below.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk_sym``
-     - 3.571 ns
-     - 1.945 ns
-     - 1.339 ns
+     - 3.624 ns
+     - 1.972 ns
+     - 1.356 ns
    * - ``clk_reg``
-     - 1.000 ns
-     - 0.543 ns
-     - 0.369 ns
+     - 1.004 ns
+     - 0.545 ns
+     - 0.370 ns
 
 .. list-table:: Late arrival (minimum / mean / maximum, ns) with the grade
    derates and a buf_4 driving the clock pin, from ``make clock-report``
-   on run L's routed database (commit 878fcf0)
+   on run P's released database
    :header-rows: 1
 
    * - clock
@@ -370,42 +373,43 @@ below.
      - all sinks
    * - ``clk_sym``
      - ss_100C_1v60
-     - 3.740 / 3.827 / 4.060
-     - 3.696 / 3.893 / 4.100
-     - 3.574 / 3.874 / 4.153
+     - 3.804 / 3.886 / 4.153
+     - 3.740 / 3.953 / 4.144
+     - 3.625 / 3.931 / 4.196
    * - ``clk_sym``
      - tt_025C_1v80
-     - 1.981 / 2.030 / 2.161
-     - 1.959 / 2.053 / 2.150
-     - 1.894 / 2.042 / 2.161
+     - 2.012 / 2.060 / 2.210
+     - 1.973 / 2.082 / 2.173
+     - 1.915 / 2.071 / 2.210
    * - ``clk_sym``
      - ff_n40C_1v95
-     - 1.368 / 1.400 / 1.491
-     - 1.349 / 1.412 / 1.475
-     - 1.303 / 1.406 / 1.491
+     - 1.387 / 1.419 / 1.521
+     - 1.360 / 1.429 / 1.488
+     - 1.322 / 1.424 / 1.521
    * - ``clk_reg``
      - ss_100C_1v60
-     - 1.017 / 1.089 / 1.106
+     - 1.021 / 1.093 / 1.110
      -
-     - 1.017 / 1.080 / 1.106
+     - 1.021 / 1.084 / 1.110
    * - ``clk_reg``
      - tt_025C_1v80
-     - 0.532 / 0.575 / 0.585
+     - 0.534 / 0.577 / 0.587
      -
-     - 0.532 / 0.569 / 0.585
+     - 0.534 / 0.571 / 0.587
    * - ``clk_reg``
      - ff_n40C_1v95
-     - 0.359 / 0.391 / 0.399
+     - 0.360 / 0.392 / 0.400
      -
-     - 0.359 / 0.387 / 0.399
+     - 0.360 / 0.388 / 0.400
 
 The clock report counts as port registers those in the fan-out of an input
 or the fan-in of an output (45 on ``clk_sym``, 49 on ``clk_reg``). The
 timing views give the same tree without derates and without the port
-driver. At the smallest input slew of their tables (run L's views, rising
-and falling edges) they span 2.818 to 3.330 ns at ss, 1.605 to 1.869 ns
-at tt and 1.109 to 1.297 ns at ff for ``clk_sym``, and 0.676 to 0.781,
-0.380 to 0.448 and 0.261 to 0.308 ns for ``clk_reg``.
+driver. At the smallest input slew of their clock-tree tables (run P's
+views, minimum and maximum paths, rising and falling edges) they span
+2.860 to 3.363 ns at ss, 1.622 to 1.913 ns at tt and 1.125 to 1.325 ns at
+ff for ``clk_sym``, and 0.677 to 0.782, 0.381 to 0.449 and 0.261 to 0.309
+ns for ``clk_reg``.
 
 Port budgets
 ------------
@@ -603,7 +607,8 @@ All 9,422 flops are scan flops (sky130_fd_sc_hd__sdfrtp and sdfxtp), in
 eight chains from ``scan_in[c]`` to ``scan_out[c]``, stitched by placement.
 None inverts.
 
-.. list-table:: Scan chains of run L's routed netlist
+.. list-table:: Scan chains of run P's routed netlist (``make scan-shift``
+   on run P's layout; the netlist is 1.0's, which [frozen] keeps)
    :header-rows: 1
 
    * - chain
@@ -634,15 +639,17 @@ Power and drop
 --------------
 
 .. list-table:: Power over the workload test (138 us at 9.615 ns, mode
-   func, tt_025C_1v80) and static drop, from run L's sign-off
+   func, tt_025C_1v80) and static drop, from run P's release sign-off run
+   (the instance table of its power check, grouped as it groups them)
    :header-rows: 1
 
    * - item
-     - run L
+     - run P
    * - total
-     - 279.7 mW, 155 mA through each of VPWR and VGND at 1.8 V
+     - 279.9 mW, 155 mA through each of VPWR and VGND at 1.8 V
    * - standard cells
-     - 172.0 mW (clock 51.6, sequential 54.0, combinational 66.3)
+     - 172.1 mW (clock 51.7, sequential 54.0, combinational and the rest
+       66.4)
    * - SRAMs by Liberty
      - 35.8 mW, 3.9 to 4.0 mW each
    * - SRAMs by assumption
@@ -653,7 +660,8 @@ Power and drop
 Run J, the same design with the tool's clock tree, drew 258.0 mW, 30.6 mW of
 it in the clock. The designed tree drives its trunk on met4 and met5 at
 double width through 1,287 clock buffers and inverters and 577 gate copies,
-which costs about 21 mW more.
+which costs about 21 mW more. The drawn trunk of version 1.2 adds 0.1 mW
+to the clock over 1.0 (run L: 51.6 mW).
 
 Sign-off counts each SRAM at its Liberty power plus the 8 mW per macro that
 the locked limits state, 12 mW in all, and spreads the whole at the
@@ -680,29 +688,30 @@ What the SRAM figures rest on
 Status
 ------
 
-Run O ends SIGNOFF PASS in its record run, and its release run (``signoff
-run signoff/rxdsp_eco.toml --release``) ends SIGNOFF PASS with 32 checks.
-They cover timing in
-both modes at every corner (setup +0.082 ns at ss_100C_1v60, hold +0.097
-ns), the electrical limits, constraints, clocks, DRC, LVS, antennas, the
-drop, equivalence, the [frozen] table against 1.0's final DEF, bench,
-coverage, mutants and the faults of the own checks. The project's own
-checks pass except the clock-trunk rule, so the block is not signed off.
-The command does not measure the clock-trunk rule, and its release bars do
-not read the project's own pending row for it, so that pass does not cover
-the rule. The project overview (QUABBIN-RXDSP, section "Targets and
-results") gives every figure.
+Run P ends SIGNOFF PASS in its record run and in its release run
+(``signoff run signoff/rxdsp_eco.toml --release``, SIGNOFF PASS, 32 checks, release true). They
+cover timing in both modes at every corner (setup +0.0616 ns at
+ss_100C_1v60, hold +0.0964 ns), the electrical limits, constraints,
+clocks, DRC, LVS, antennas, the drop, equivalence, the [frozen] table
+against 1.0's final DEF, bench, coverage, mutants and the faults of the own
+checks. The project's own checks pass except the clock-trunk rule, so the
+block is not signed off. The command does not measure the clock-trunk
+rule, and its release bars do not read the project's own pending row for
+it, so that pass does not cover the rule. The project overview
+(QUABBIN-RXDSP, section "Targets and results") gives every figure.
 
 Pending (signoff/pending):
 
 - Clock trunk. The grade's rule that every clock-trunk wire lie on met4 or
-  met5 at double width and spacing is not met. On 1.1's layout 100 short
-  wires are off it: met5 pieces at the default width kept from the rule by
-  another trunk net, the net's own run or a strap on the next track, jogs
-  on met1 to met3 to pins whose rule track lies beyond 2 um, and short met4
-  pieces; and 6 rule wires of two pairs of trunk nets lie 2.32 to 3.01 um
-  apart against 3.2 um. Version 1.0 had 468 and 11. The tree meets the
-  4.5 ns insertion cap and the 0.6 ns skew (4.149 and 0.570 ns at ss).
+  met5 at double width and spacing is not met. On 1.2's layout 22 short
+  wires are off it: jogs on met1 to met3 at 10 pins whose via stack up to
+  met4 a supply strap, another trunk net or the net's own wire holds
+  within 2 um, and met4 and met5 pieces of three joins whose rule path
+  would be over the drawing's 150 um limit. 2 rule wires, the met5 line
+  ends of the two top nets of the symbol tree, lie 2.32 um apart against
+  3.2 um. Version 1.1 had 100 and 6, and 1.0 had 468 and 11. The tree
+  meets the 4.5 ns insertion cap and the 0.6 ns skew (4.196 and 0.570 ns
+  at ss).
 
 Not checked:
 
@@ -731,11 +740,14 @@ sky130A kit (``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE``).
    * - ``make trunk``
      - 1.1: the clock-trunk ECO on 1.0's routed database, its DEF, both
        netlists, the merged GDS and its extraction in build/rxdsp/trunk/
+   * - ``make draw``
+     - 1.2: the drawn trunk on 1.1's routed database, its DEF, both
+       netlists, the merged GDS and its extraction in build/rxdsp/draw/
    * - ``make handoff``
-     - the whole flow, the trunk ECO, the views and the hand-off folder:
-       30 minutes from an empty build folder with eight threads (run O,
-       with other work on the machine), about 35 s on a routed build whose
-       views are up to date
+     - the whole flow, the trunk ECO, the drawn trunk, the views and the
+       hand-off folder: 1225 s from an empty build folder with eight
+       threads (run P), about 35 s on a routed build whose views are up to
+       date
    * - ``make handoff-check``
      - every view read back in a session of its own: the abstract, each
        Liberty file, both netlists and each SDC on the kit's Liberty alone;
@@ -745,8 +757,8 @@ sky130A kit (``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE``).
    * - ``make clock-report``
      - the clock arrivals above, into build/rxdsp/reports/
    * - ``make signoff``
-     - the whole sign-off run of the ECO's layout and the own checks, about
-       109 minutes (run O)
+     - the whole sign-off run of the drawn trunk's layout and the own
+       checks, 2649 s with the own checks (run P)
    * - ``make edge-drop``
      - sign-off's power and drop checks fed at the west and east pins alone
 

@@ -158,8 +158,8 @@ What failed on the way
 Run O: version 1.1, commit fc09b09
 ----------------------------------
 
-We cloned fc09b09 afresh, linked its build folder to an empty folder and
-ran in turn ``make handoff``, ``make handoff-check``, ``make signoff
+A fresh clone of fc09b09, its build folder linked to an empty folder, ran
+in turn ``make handoff``, ``make handoff-check``, ``make signoff
 SIGNOFF_FLAGS=--record`` and ``signoff run signoff/rxdsp_eco.toml
 --release``, each with eight threads. A CI rehearsal and two ECO trials ran
 on the machine during the first 30 minutes, so the run times are longer

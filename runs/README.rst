@@ -292,3 +292,21 @@ route's, DRC the router's count at the end of detailed route.
      - 0
      - 0
      - 2.98 mm2, 63%
+   * - `22 <22_drawn_trunk.rst>`_ (draw, first full drawing)
+     - drawn trunk on 1.1's database with no path limit: 14 off the rule,
+       0 within its spacing, but a setup miss
+     - -0.007
+     - -0.007
+     - +0.072
+     - 
+     - 0
+     - 2.98 mm2, 63%
+   * - `22 <22_drawn_trunk.rst>`_ (run P, 575d140, version 1.2)
+     - drawn trunk with the timing guard, record and release run, empty
+       build folder: SIGNOFF PASS, 31 checks recorded and 32 at release, [frozen] 9 of 9; own trunk check fails (22 and 2)
+     - +0.062
+     - 0
+     - +0.072
+     - 
+     - 0
+     - 2.98 mm2, 63%

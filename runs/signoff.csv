@@ -28,12 +28,12 @@ rxdsp_eco,core_area_um2,4.70785e+06
 rxdsp_eco,die_area_um2,5.14713e+06
 rxdsp_eco,excepted_endpoints,20198
 rxdsp_eco,exceptions,9
-rxdsp_eco,hold_slack_ns,0.096535
+rxdsp_eco,hold_slack_ns,0.096443
 rxdsp_eco,latency_spread_cycles,0
 rxdsp_eco,max_delays_ns,49.615
 rxdsp_eco,period_ns,9.615
-rxdsp_eco,power_mw,279.759
-rxdsp_eco,setup_slack_ns,0.081606
+rxdsp_eco,power_mw,279.878
+rxdsp_eco,setup_slack_ns,0.06164
 rxdsp_eco,synth_cells,102026
 rxdsp_eco,timed_endpoints,67783
-rxdsp_eco,wire_length_um,5.4426e+06
+rxdsp_eco,wire_length_um,5.44487e+06

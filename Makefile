@@ -20,7 +20,7 @@ CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
 STAGE_COMMON := flow/settings.tcl flow/stage.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) $(GRADE_FILES) $(FLOW_LIBS)
 
 .PHONY: ci all grade synth floorplan macros taps pdn pins scan_swap place scan_stitch detail_place \
-        cts cts_repair shift_repair global_route detail_route fill eco final views handoff handoff-check edge-drop trunk draw clock-report check-routed signoff \
+        cts cts_repair shift_repair global_route detail_route fill eco final views handoff handoff-check edge-drop trunk draw mend clock-report check-routed signoff \
         check-floorplan early picture versions clean-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -103,12 +103,12 @@ $(eval $(call stage,fill,15_fill,flow/fill.tcl,$(BUILD_DIR)/14_route.odb))
 $(eval $(call stage,eco,16_eco,flow/eco.tcl,$(BUILD_DIR)/15_fill.odb flow/extract.tcl))
 
 # FINAL OUTPUTS
-# Version 1.0's layout is written from the ECO stage to final/ and version 1.1's, the clock-trunk ECO's,
-# to trunk/; version 1.2, the release, is the drawn trunk's layout in draw/ (below), from which the
-# hand-off is made.
+# Version 1.0's layout is written from the ECO stage to final/, version 1.1's, the clock-trunk ECO's,
+# to trunk/ and version 1.2's, the drawn trunk's, to draw/; version 1.3, the release, is the mended
+# trunk's layout in mend/ (below), from which the hand-off is made.
 FINAL_DIR := $(BUILD_DIR)/final
-RELEASE_STAGE := 18_draw
-RELEASE_DIR := $(BUILD_DIR)/draw
+RELEASE_STAGE := 19_mend
+RELEASE_DIR := $(BUILD_DIR)/mend
 STREAM_LEFS := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 	$(foreach sram,$(SRAMS),$(GRADE_DIR)/lef/$(sram).lef)
 STREAM_GDS := $(PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(sram).gds)
@@ -278,7 +278,7 @@ trunk: $(TRUNK_DIR)/rxdsp.def $(TRUNK_DIR)/rxdsp.v $(TRUNK_DIR)/rxdsp.gds
 # drawn DEF, with every other net held as special wire and the trunk held grown by the rule's spacing,
 # and flow/trunk_splice.tcl writes their wiring into the drawn database and runs the router's check.
 # Then the extraction of the three corners, 18_draw, and draw/rxdsp.def, .v and .gds, as for 1.1.
-DRAW_DIR := $(RELEASE_DIR)
+DRAW_DIR := $(BUILD_DIR)/draw
 DRAW_COMMON := flow/trunk_items.tcl $(TRUNK_COMMON)
 
 # The drawing, the scratch route and the splice run in rounds: the splice step's timing guard holds
@@ -318,6 +318,53 @@ $(DRAW_DIR)/rxdsp.gds: $(DRAW_DIR)/rxdsp.def flow/stream.py
 
 draw: $(DRAW_DIR)/rxdsp.def $(DRAW_DIR)/rxdsp.v $(DRAW_DIR)/rxdsp.gds
 
+# MENDED TRUNK
+# Version 1.3 starts from 1.2's routed database (18_draw), a placement and metal ECO with the changes
+# that flow/trunk_mend_settings.tcl lists. flow/trunk_move.tcl moves the named cells, with the fill
+# cells that make room for them, and pulls a met5 line end back; then the draw, scratch and splice
+# sessions of 1.2 run in rounds in mend_eco/, with the settings' pins drawn again from their own shape,
+# 1.2's extraction for the setup slack of pushed nets, and the moved cells' nets routed again with
+# the trunk held. Then the extraction, 19_mend, and mend/rxdsp.def, .v and .gds.
+MEND_DIR := $(BUILD_DIR)/mend
+MEND_ECO_DIR := $(BUILD_DIR)/mend_eco
+MEND_ENV := TRUNK_ECO=mend_eco DRAW_SETTINGS=flow/trunk_mend_settings.tcl DRAW_SLACK_SPEF=$(DRAW_DIR)/spef/ss_100C_1v60.spef
+$(eval $(call content_stamp,trunk_mend,flow/trunk_move.tcl flow/trunk_mend_settings.tcl $(DRAW_SCRIPTS) $(DRAW_COMMON) \
+	$(BUILD_DIR)/18_draw.odb $(DRAW_DIR)/spef/ss_100C_1v60.spef))
+$(MEND_ECO_DIR)/spliced.odb: $(STAMP_DIR)/trunk_mend.sum
+	@mkdir -p $(MEND_ECO_DIR) $(LOG_DIR)
+	@rm -f $(MEND_ECO_DIR)/draw_exclude.txt $(MEND_ECO_DIR)/guard_clean
+	@start=$$(date +%s); \
+	echo "trunk_move: started, log in $(LOG_DIR)/trunk_move.log"; \
+	TRUNK_FROM=18_draw $(MEND_ENV) $(call lay_out,flow/trunk_move.tcl) > $(LOG_DIR)/trunk_move.log 2>&1 \
+		|| { tail -20 $(LOG_DIR)/trunk_move.log; exit 1; }; \
+	for round in 1 2 3 4 5 6; do \
+		for step in draw scratch splice; do \
+			echo "mend_$$step, round $$round: started, log in $(LOG_DIR)/mend_$${step}_$$round.log"; \
+			TRUNK_FROM=mend_eco/moved TRUNK_TO=draw $(MEND_ENV) $(call lay_out,flow/trunk_$$step.tcl) \
+				> $(LOG_DIR)/mend_$${step}_$$round.log 2>&1 || { tail -20 $(LOG_DIR)/mend_$${step}_$$round.log; exit 1; }; \
+		done; \
+		grep '^timing guard' $(LOG_DIR)/mend_splice_$$round.log; \
+		cp $(MEND_ECO_DIR)/draw_nets.txt $(MEND_ECO_DIR)/draw_nets_$$round.txt; \
+		cp $(MEND_ECO_DIR)/spliced.txt $(MEND_ECO_DIR)/spliced_$$round.txt; \
+		if [ -f $(MEND_ECO_DIR)/guard_clean ]; then \
+			echo "trunk_mend $$(( $$(date +%s) - start )) s, $$round rounds" >> $(BUILD_DIR)/runtimes.txt; exit 0; \
+		fi; \
+	done; \
+	echo "the timing guard held nets back in each of 6 rounds"; exit 1
+
+$(eval $(call content_stamp,mend_finish,flow/trunk_finish.tcl flow/extract.tcl $(TRUNK_COMMON) $(MEND_ECO_DIR)/spliced.odb))
+$(BUILD_DIR)/19_mend.odb $(MEND_DIR)/spef/ss_100C_1v60.spef &: $(STAMP_DIR)/mend_finish.sum
+	$(call timed,mend_finish,TRUNK_FROM=mend_eco/spliced TRUNK_STAGE=19_mend TRUNK_DIR=$(MEND_DIR) $(call lay_out,flow/trunk_finish.tcl))
+
+$(eval $(call content_stamp,mend_final,flow/trunk_final.tcl $(STAGE_COMMON) $(BUILD_DIR)/19_mend.odb))
+$(MEND_DIR)/rxdsp.def $(MEND_DIR)/rxdsp.v $(MEND_DIR)/rxdsp_pg.v &: $(STAMP_DIR)/mend_final.sum
+	$(call timed,mend_final,TRUNK_STAGE=19_mend TRUNK_DIR=$(MEND_DIR) $(call lay_out,flow/trunk_final.tcl))
+
+$(MEND_DIR)/rxdsp.gds: $(MEND_DIR)/rxdsp.def flow/stream.py
+	$(call timed,mend_stream,$(PYTHON_EXE) flow/stream.py $< $@ $(PLATFORM)/sky130hd.lyt $(STREAM_LEFS) -- $(STREAM_GDS))
+
+mend: $(MEND_DIR)/rxdsp.def $(MEND_DIR)/rxdsp.v $(MEND_DIR)/rxdsp.gds
+
 # DROP FROM THE EDGE PINS
 # Sign-off's drop analysis again, fed at the met5 supply pins on the west and east edges alone, where
 # the chip's grid meets the block under the abstract's met5 obstruction.
@@ -326,7 +373,7 @@ $(EDGE_DROP_DIR)/rxdsp_edges.toml: $(RELEASE_DIR)/rxdsp.def flow/edge_sources.py
 	@mkdir -p $(@D)
 	python3 flow/edge_sources.py $< signoff/rxdsp_eco.toml $@
 
-edge-drop: final trunk draw $(EDGE_DROP_DIR)/rxdsp_edges.toml
+edge-drop: final trunk draw mend $(EDGE_DROP_DIR)/rxdsp_edges.toml
 	signoff run $(EDGE_DROP_DIR)/rxdsp_edges.toml --only power,ir --out build/signoff/edge-drop -j 4
 
 # CLOCK REPORTS
@@ -400,18 +447,18 @@ ci-layout:
 ci-early: $(BUILD_DIR)/placed.def
 	signoff run signoff/rxdsp_eco.toml --early $(BUILD_DIR)/placed.def --out build/signoff/ci-early -j $(CI_THREADS)
 
-ci-trunk: $(TRUNK_ECO_DIR)/spliced.odb
-	@$(MAKE) grade-trunk LAYOUT=$(TRUNK_ECO_DIR)/spliced.odb CHECK_DIR=$(TRUNK_ECO_DIR)/checks \
-		|| { grep -q '^CLOCK TRUNK: FAIL' $(TRUNK_ECO_DIR)/checks/grade-trunk.log && \
+ci-trunk: $(MEND_ECO_DIR)/spliced.odb
+	@$(MAKE) grade-trunk LAYOUT=$(MEND_ECO_DIR)/spliced.odb CHECK_DIR=$(MEND_ECO_DIR)/checks \
+		|| { grep -q '^CLOCK TRUNK: FAIL' $(MEND_ECO_DIR)/checks/grade-trunk.log && \
 		echo "ci-trunk: the clock-trunk check fails, as signoff/pending lists"; }
 
 # SIGN-OFF
-# Version 1.1 is the clock-trunk ECO's layout, signed off by signoff/rxdsp_eco.toml with the own checks
+# Version 1.3 is the mended trunk's layout, signed off by signoff/rxdsp_eco.toml with the own checks
 # on its DEF and extraction. SIGNOFF_FLAGS takes --record, which writes runs/signoff.csv. The own checks
 # all run, and any one that fails fails the target.
 SIGNOFF_FLAGS ?=
-ECO_CHECK := LAYOUT=$(DRAW_DIR)/rxdsp.def SPEF=$(DRAW_DIR)/spef/%CORNER%.spef CHECK_DIR=$(DRAW_DIR)/checks
-signoff: final trunk draw views
+ECO_CHECK := LAYOUT=$(MEND_DIR)/rxdsp.def SPEF=$(MEND_DIR)/spef/%CORNER%.spef CHECK_DIR=$(MEND_DIR)/checks
+signoff: final trunk draw mend views
 	@status=0; \
 	signoff run signoff/rxdsp_eco.toml --out build/signoff/rxdsp_eco -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks $(ECO_CHECK) || status=1; \

@@ -8,14 +8,33 @@ source flow/trunk_items.tcl
 # net that they joined are joined again by rule wire on met4 and met5 and by via stacks at the pins,
 # which this script finds on a grid of the layers' tracks. Signal nets, supply straps and cells are
 # not touched.
+# Version 1.3's mending stage runs the same script from its own database (TRUNK_FROM, TRUNK_ECO) with
+# the settings of flow/trunk_mend_settings.tcl (DRAW_SETTINGS): pins whose access is drawn again from
+# the pin's own shape, and per-net path limits. Without DRAW_SETTINGS the script draws as for 1.2.
 set draw_from [expr {[info exists ::env(TRUNK_FROM)] ? $::env(TRUNK_FROM) : "17_trunk"}]
 set draw_to [expr {[info exists ::env(TRUNK_TO)] ? $::env(TRUNK_TO) : "draw"}]
+set eco_name [expr {[info exists ::env(TRUNK_ECO)] ? $::env(TRUNK_ECO) : "trunk_eco"}]
 set ::clock_tree_built 1
 open_stage $draw_from func
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set eco_dir $build_dir/trunk_eco
+set eco_dir $build_dir/$eco_name
 file mkdir $eco_dir
+
+# Pins to draw again (their names without the database's escapes) and per-net path limits in um
+set mend_mode [info exists ::env(DRAW_SETTINGS)]
+set rebuild_pins {}
+set net_path_limits {}
+if {[info exists ::env(DRAW_SETTINGS)]} {
+    source $::env(DRAW_SETTINGS)
+    foreach pin $mend_rebuild_pins {
+        dict set rebuild_pins $pin 1
+    }
+    set net_path_limits $mend_path_limits
+}
+proc plain_name {name} {
+    return [string map {\\ {}} $name]
+}
 
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set layers {met1 met2 met3 met4 met5}
@@ -82,12 +101,18 @@ proc ix_free {name x0 y0 x1 y1 owner spacing} {
                 set dx [expr {max(0, $a - $x1, $x0 - $c)}]
                 set dy [expr {max(0, $b - $y1, $y0 - $d)}]
                 if {$shape_owner eq $owner} {
+                    # in version 1.3's grid search, a notch against the net's own met4 or met5 is left
+                    # to the path's self-check, which sees the whole path and its jogs
+                    if {$::search_mode && $::mend_mode && $name in {met4 met5}} continue
                     if {($dx > 0 || $dy > 0) && hypot($dx, $dy) < $drc_spacing($name)} {
                         set ::last_block "$name own wire"
                         return 0
                     }
-                } elseif {hypot($dx, $dy) < $spacing} {
-                    if {$name ni {met2 met3 met4 met5} || ![dict exists $::movable $shape_owner]} {
+                } elseif {hypot($dx, $dy) < $spacing || ($::mend_mode && $name in {met4 met5} && \
+                        [dict exists $::trunk_rule_wire $shape_owner] && min($c - $a, $d - $b) >= 2 * [$::layer($name) getWidth] && \
+                        hypot($dx, $dy) < $::rule_spacing($name))} {
+                    if {($name ni {met2 met3 met4 met5} && !($::pin_push && $name eq "met1")) || \
+                            ![dict exists $::movable $shape_owner]} {
                         set ::last_block "$name $shape_owner"
                         return 0
                     }
@@ -162,6 +187,12 @@ proc off_rule {rect areas} {
 
 set trunk [trunk_nets]
 set trunk_names [lmap net $trunk { $net getName }]
+# In version 1.3 a trunk net's rule wire keeps the rule's spacing from new wire of another net, even
+# where the new wire lies within 2 um of its own pin, as the trunk check measures from the rule wire.
+set trunk_rule_wire {}
+foreach name $trunk_names {
+    dict set trunk_rule_wire $name 1
+}
 
 # MOVABLE NETS
 # Nets that the drawing may push aside on met2 to met5, to be routed again by the scratch step with the
@@ -183,10 +214,10 @@ if {[file exists $eco_dir/draw_exclude.txt]} {
 }
 puts "held back by the timing guard: [dict size $excluded_trunk] trunk nets, [dict size $excluded_signal] signal nets"
 
-# A net whose setup slack at the slow corner, on 1.1's extraction, is under push_slack is held too:
-# its wire is not lengthened by a detour.
+# A net whose setup slack at the slow corner, on 1.1's extraction (DRAW_SLACK_SPEF for a later
+# stage's own), is under push_slack is held too: its wire is not lengthened by a detour.
 set push_slack 0.15
-read_spef $build_dir/trunk/spef/ss_100C_1v60.spef
+read_spef [expr {[info exists ::env(DRAW_SLACK_SPEF)] ? $::env(DRAW_SLACK_SPEF) : "$build_dir/trunk/spef/ss_100C_1v60.spef"}]
 set movable {}
 set held_by_slack 0
 foreach net [$block getNets] {
@@ -225,6 +256,11 @@ foreach net $trunk {
         if {[off_rule [lindex [item_rects $item] 0] $areas]} {
             dict set redraw [$net getName] 1
             break
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[dict exists $rebuild_pins [plain_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]} {
+            dict set redraw [$net getName] 1
         }
     }
 }
@@ -817,6 +853,153 @@ proc part_anchors {items positions pin_areas net_name areas type} {
     return $anchors
 }
 
+# A pin whose access is drawn again (version 1.3) is joined by a new stack of vias on its own shape:
+# from its met1 where it has met1, else from its li1, where the mcon's li1 pad lies wholly within the
+# shape and the new cut keeps the cut pitch from the pin's own mcon cuts. Stacks stand at each met4
+# track over the shape and at its middle, as stack_items allows them.
+set pin_push 0
+proc pin_anchors {pin items net_name areas type} {
+    global via_above
+    # a new stack's met1 pad may push a movable net's met1 aside, which the scratch step routes again
+    set ::pin_push 1
+    set pad {}
+    foreach box [$via_above(li1) getBoxes] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "li1"} {
+            set pad [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    lassign [lindex $pin 3] a b c d
+    set reach [list [list [expr {$a - 2000}] [expr {$b - 2000}] [expr {$c + 2000}] [expr {$d + 2000}]]]
+    set from [expr {[lsearch -index 0 [lindex $pin 1] met1] >= 0 ? "met1" : "li1"}]
+    set pin_cuts {}
+    foreach rect [lindex $pin 1] {
+        if {[lindex $rect 0] eq "mcon"} {
+            lassign $rect - x0 y0 x1 y1
+            lappend pin_cuts [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        }
+    }
+    set anchors {}
+    foreach rect [lindex $pin 1] {
+        lassign $rect name x0 y0 x1 y1
+        if {$name ne $from} continue
+        if {$from eq "li1"} {
+            lassign $pad px0 py0 px1 py1
+        } else {
+            lassign {0 0 0 0} px0 py0 px1 py1
+        }
+        set low_x [expr {$x0 - $px0}]
+        set high_x [expr {$x1 - $px1}]
+        set low_y [expr {$y0 - $py0}]
+        set high_y [expr {$y1 - $py1}]
+        if {$low_x > $high_x || $low_y > $high_y} continue
+        # on a shape under 1 um, every 50 nm across and 100 nm along; on a longer one, its middle and
+        # the met4 tracks over it
+        set xs [list [expr {($low_x + $high_x) / 2 / 5 * 5}]]
+        set ys [list [expr {($low_y + $high_y) / 2 / 5 * 5}]]
+        foreach axis {x y} step {50 100} {
+            if {[set high_$axis] - [set low_$axis] < 1000} {
+                for {set v [set low_$axis]} {$v <= [set high_$axis]} {incr v $step} {
+                    lappend ${axis}s $v
+                }
+            }
+        }
+        foreach x $::met4_tracks {
+            if {$x >= $low_x && $x <= $high_x} {
+                lappend xs $x
+            }
+        }
+        # on the 5 nm grid, within the shape
+        foreach axis {x y} {
+            set ${axis}s [lmap v [set ${axis}s] {
+                set v [expr {($v + 4) / 5 * 5}]
+                expr {$v <= [set high_$axis] ? $v : [continue]}
+            }]
+        }
+        foreach x [lsort -integer -unique $xs] {
+            foreach y [lsort -integer -unique $ys] {
+                set clear 1
+                foreach cut $pin_cuts {
+                    lassign $cut cx cy
+                    if {$from eq "li1" && hypot($cx - $x, $cy - $y) < [dict get $::cut_pitch mcon]} {
+                        set clear 0
+                    }
+                }
+                if {!$clear} continue
+                set added [stack_items $items $from $x $y $reach $net_name $areas $type]
+                if {[llength $added]} {
+                    lappend anchors [list stack $from $x $y $added]
+                }
+                lappend anchors {*}[jog_anchors $from $x $y $items $reach $net_name $areas $type]
+            }
+        }
+    }
+    set ::pin_push 0
+    return $anchors
+}
+
+# Where a strap or another net holds the met4 above a pin, the new stack can stop at met3 and run on
+# met3 to a via3 elsewhere within 2 um of the pin, as a router's access does: at each met4 track there,
+# and at and beside the x of each of the net's met4 segments there, so that the via3 lands on one.
+proc jog_anchors {from x y items reach net_name areas type} {
+    global via_above layer
+    lassign [lindex $reach 0] rx0 ry0 rx1 ry1
+    set targets {}
+    foreach track $::met4_tracks {
+        if {$track > $rx0 && $track < $rx1 && abs($track - $x) <= 4000} {
+            lappend targets $track
+        }
+    }
+    foreach item $items {
+        lassign $item kind item_layer
+        if {$kind ne "segment" || [$item_layer getName] ne "met4"} continue
+        lassign [lrange $item 4 end] x0 y0 ext0 x1 y1 ext1
+        if {$x0 != $x1 || abs($x0 - $x) > 4000} continue
+        for {set dx -250} {$dx <= 250} {incr dx 50} {
+            lappend targets [expr {$x0 + $dx}]
+        }
+    }
+    set order {li1 met1 met2}
+    set low_vias [lmap lower [lrange $order [lsearch $order $from] end] { set via_above($lower) }]
+    set anchors {}
+    foreach target [lsort -integer -unique $targets] {
+        # at least 0.7 um apart: the vias' met3 pads stand 10 nm beyond the met3 wire on each side,
+        # and two such pads closer than the layer's spacing make a notch
+        if {abs($target - $x) < 700} continue
+        set added {}
+        foreach via $low_vias {
+            lappend added [list via [$via getBottomLayer] NULL $type $x $y $via]
+        }
+        lappend added [list segment $layer(met3) NULL $type $x $y -1 $target $y -1]
+        lappend added [list via $layer(met3) NULL $type $target $y $via_above(met3)]
+        set fits 1
+        foreach item $added {
+            if {[lindex $item 0] eq "via"} {
+                lassign [lrange $item 4 6] vx vy via
+                set cut [via_cut $via]
+                foreach other $items {
+                    if {[lindex $other 0] ne "via" || [via_cut [lindex $other 6]] ne $cut} continue
+                    lassign [lrange $other 4 5] ox oy
+                    if {hypot($ox - $vx, $oy - $vy) < [dict get $::cut_pitch $cut]} {
+                        set fits 0
+                    }
+                }
+            }
+            foreach rect [item_rects $item] {
+                lassign $rect name a b c d
+                if {$name ni {met1 met2 met3 met4}} continue
+                if {![inside_areas $a $b $c $d $reach] || ![ix_free $name $a $b $c $d $net_name [spacing_at $name [list $a $b $c $d] $areas]]} {
+                    set fits 0
+                }
+            }
+            if {!$fits} break
+        }
+        if {$fits} {
+            lappend anchors [list stack $from $target $y $added]
+        }
+    }
+    return $anchors
+}
+
 # GRID SEARCH
 # Rule wire on the tracks of met4 (upright) and met5 (across) in a window, and across or upright at
 # twice the cost; a via4 costs 4 um and a stack of vias at a pin 2 um. Each rectangle is drawn at the
@@ -953,7 +1136,15 @@ proc anchor_values {anchors axis} {
     return $values
 }
 
+set search_mode 0
 proc search {net_name sources targets window areas} {
+    set ::search_mode 1
+    set result [grid_search $net_name $sources $targets $window $areas]
+    set ::search_mode 0
+    return $result
+}
+
+proc grid_search {net_name sources targets window areas} {
     global met4_tracks met5_tracks edge_cache
     array unset edge_cache
     global die_limits
@@ -1105,6 +1296,26 @@ proc run_segment {run type} {
 }
 
 # SELF-CHECK
+# In version 1.3 (notch_cover), two rectangles closer than the spacing are no fault where a third one
+# of the same layer covers the whole gap between them: two rule runs on neighbouring met5 tracks,
+# 0.2 um apart, joined by the jog between them, make one shape without a notch. 1.2's drawing did not
+# see this and searched again around such a jog.
+set notch_cover [expr {[info exists mend_notch_cover] ? $mend_notch_cover : 0}]
+proc gap_covered {first second rects} {
+    lassign $first name ax0 ay0 ax1 ay1
+    lassign $second - bx0 by0 bx1 by1
+    set gx0 [expr {min(max($ax0, $bx0), min($ax1, $bx1))}]
+    set gx1 [expr {max(max($ax0, $bx0), min($ax1, $bx1))}]
+    set gy0 [expr {min(max($ay0, $by0), min($ay1, $by1))}]
+    set gy1 [expr {max(max($ay0, $by0), min($ay1, $by1))}]
+    foreach rect $rects {
+        lassign $rect layer cx0 cy0 cx1 cy1
+        if {$layer eq $name && $cx0 <= $gx0 && $cy0 <= $gy0 && $cx1 >= $gx1 && $cy1 >= $gy1} {
+            return 1
+        }
+    }
+    return 0
+}
 # A found path can come closer to itself, or to the rest of its net, than the layer's spacing without
 # touching (a notch between a via pad and a wire two tracks over, two via4 cuts closer than their
 # pitch), which the grid search does not see. Returns the points of the path within 1 um of such a
@@ -1138,6 +1349,7 @@ proc self_faults {added kept points} {
             set dx [expr {max(0, $bx0 - $ax1, $ax0 - $bx1)}]
             set dy [expr {max(0, $by0 - $ay1, $ay0 - $by1)}]
             if {($dx > 0 || $dy > 0) && hypot($dx, $dy) < $drc_spacing($la)} {
+                if {$::notch_cover && [gap_covered [lindex $new_rects $a] [lindex $all $b] $all]} continue
                 lappend faults [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] \
                     [expr {max($ay1, $by1)}]]
             }
@@ -1271,6 +1483,75 @@ proc redraw_net {net {only {}}} {
             lappend keep $item
         }
     }
+    # A pin to draw again loses its access: each group of the net's items below met4 (wire, fill and
+    # vias up to met4), joined below met4, that meets no pin but the pins drawn again and lies within
+    # 3 um of one of them, so that a moved cell's old access goes too.
+    set rebuild_index {}
+    for {set p 0} {$p < [llength $pins]} {incr p} {
+        if {[dict exists $::rebuild_pins [plain_name [lindex $pins $p 0]]]} {
+            lappend rebuild_index $p
+        }
+    }
+    if {[llength $rebuild_index]} {
+        set low {}
+        foreach item $keep {
+            lassign $item kind item_layer
+            if {$kind eq "via"} {
+                set top [[[lindex $item 6] getTopLayer] getName]
+            } else {
+                set top [$item_layer getName]
+            }
+            if {$top in {met1 met2 met3 met4} && !($kind ne "via" && $top eq "met4")} {
+                lappend low $item
+            }
+        }
+        set near_areas {}
+        foreach p $rebuild_index {
+            lassign [lindex $pins $p 3] a b c d
+            lappend near_areas [list [expr {$a - 3000}] [expr {$b - 3000}] [expr {$c + 3000}] [expr {$d + 3000}]]
+        }
+        set dropped {}
+        foreach part [net_parts $low $pins] {
+            lassign $part positions part_pins
+            set other_pin 0
+            foreach p $part_pins {
+                if {$p ni $rebuild_index} {
+                    set other_pin 1
+                }
+            }
+            if {$other_pin} continue
+            set near 0
+            foreach position $positions {
+                foreach rect [item_rects [lindex $low $position]] {
+                    if {[inside_areas {*}[lrange $rect 1 4] $near_areas]} {
+                        set near 1
+                    }
+                }
+            }
+            if {!$near} continue
+            foreach position $positions {
+                dict set dropped [lindex $low $position] 1
+                lappend bad_rects [lindex [item_rects [lindex $low $position]] 0]
+            }
+        }
+        set keep [lmap item $keep { expr {[dict exists $dropped $item] ? [continue] : $item} }]
+        # the wire within 12 um of the pin that led only to the old access goes before the search, so
+        # that it neither holds the new stack's room nor stays as a stub
+        set stub_areas {}
+        foreach p $rebuild_index {
+            lassign [lindex $pins $p 3] a b c d
+            lappend stub_areas [list [expr {$a - 12000}] [expr {$b - 12000}] [expr {$c + 12000}] [expr {$d + 12000}]]
+        }
+        set far {}
+        foreach item $keep {
+            foreach rect [item_rects $item] {
+                if {![inside_areas {*}[lrange $rect 1 4] $stub_areas]} {
+                    dict set far $item 1
+                }
+            }
+        }
+        set keep [prune $keep $pins [dict merge [dead_ends $original $pins] $far]]
+    }
     if {![llength $bad_rects]} {
         return "nothing off the rule"
     }
@@ -1339,6 +1620,14 @@ proc redraw_net {net {only {}}} {
         }
         set sources [part_anchors $keep [lindex $part 0] $part_areas $name $areas $type]
         set targets [part_anchors $keep $other_items $other_areas $name $areas $type]
+        foreach p $rebuild_index {
+            set anchors [pin_anchors [lindex $pins $p] $keep $name $areas $type]
+            if {$p in [lindex $part 1]} {
+                lappend sources {*}$anchors
+            } else {
+                lappend targets {*}$anchors
+            }
+        }
         set result {}
         set ::banned {}
         foreach grow {12000 30000 80000} {
@@ -1353,7 +1642,7 @@ proc redraw_net {net {only {}}} {
                     set length [expr {$length + abs([lindex $points $k 1] - [lindex $points $k-1 1]) + \
                         abs([lindex $points $k 2] - [lindex $points $k-1 2])}]
                 }
-                if {$length > $::path_limit} {
+                if {$length > [dict get [dict merge [list $name [expr {$::path_limit / 1000.0}]] $::net_path_limits] $name] * 1000} {
                     set result {}
                     set ::long_path $length
                     break
@@ -1478,7 +1767,7 @@ proc redraw_net {net {only {}}} {
         if {$item in $original} continue
         foreach rect [item_rects $item] {
             lassign $rect rect_layer a b c d
-            if {$rect_layer ni {met2 met3 met4 met5}} continue
+            if {$rect_layer ni {met2 met3 met4 met5} && !($::mend_mode && $rect_layer eq "met1")} continue
             foreach owner [ix_movable_owners $rect_layer $a $b $c $d $name [spacing_at $rect_layer [list $a $b $c $d] $areas]] {
                 dict set ::victims $owner $name 1
                 dict set pushed $owner 1
@@ -1495,6 +1784,16 @@ proc redraw_net {net {only {}}} {
 # of its own is left out of the next pass, which starts again from 1.1's wiring, so that no other net
 # keeps a path drawn around its wiring; the last pass ends with no such marker.
 set report [open $eco_dir/${draw_to}_nets.txt w]
+set moved_victims {}
+if {$mend_mode && [file exists $eco_dir/moved_nets.txt]} {
+    set channel [open $eco_dir/moved_nets.txt]
+    while {[gets $channel line] >= 0} {
+        if {[llength $line] == 2} {
+            dict set moved_victims [lindex $line 0] [lindex $line 1]
+        }
+    }
+    close $channel
+}
 set own_via4 {}
 set banned {}
 set blockers {}
@@ -1564,7 +1863,7 @@ for {set pass 1} {$pass <= $last_pass} {incr pass} {
         set sources [lmap source [regexp -all -inline {\S+} $sources] { regsub {^net:} $source "" }]
         set pushed 0
         foreach source $sources {
-            if {[dict exists $movable $source]} {
+            if {[dict exists $movable $source] || [dict exists $moved_victims $source]} {
                 set pushed 1
             }
         }
@@ -1600,6 +1899,11 @@ for {set pass 1} {$pass <= $last_pass} {incr pass} {
 # HAND-OVER
 # The scratch step routes the pushed signal nets again with the trunk held, and the splice step writes
 # their wiring back, runs the router's check and gives 1.1's wiring back where it fails.
+# In version 1.3, the nets that the move step lists (moved_nets.txt: the net, then the moved cell or
+# line end that displaced it) are routed again so too.
+dict for {name cause} $moved_victims {
+    dict set victims $name $cause 1
+}
 close $report
 puts "[llength $drawn] of [dict size $redraw] nets drawn, [dict size $victims] signal nets pushed aside"
 set channel [open $eco_dir/${draw_to}_victims.txt w]
@@ -1623,4 +1927,4 @@ foreach name $drawn {
 close $channel
 
 write_off_rule $trunk $eco_dir/${draw_to}_off_rule.txt
-save_stage trunk_eco/$draw_to
+save_stage $eco_name/$draw_to

@@ -10,7 +10,7 @@ source flow/trunk_items.tcl
 # so that the rerouted wire keeps the rule's spacing from them. The rerouted nets' wiring is written
 # as text (trunk_eco/victims_routed.txt), which the splice step writes into the drawn database; this
 # session's database is not kept.
-set eco_dir $build_dir/trunk_eco
+set eco_dir $build_dir/[expr {[info exists ::env(TRUNK_ECO)] ? $::env(TRUNK_ECO) : "trunk_eco"}]
 read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 foreach master $sram_masters {

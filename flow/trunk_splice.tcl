@@ -8,9 +8,10 @@ source flow/trunk_items.tcl
 # signal net, that net's group (the trunk nets and the signal nets they pushed, joined through each
 # other) gets its wiring of 1.1 back, and the check runs again.
 set ::clock_tree_built 1
-open_stage trunk_eco/draw func $corners
+set eco_name [expr {[info exists ::env(TRUNK_ECO)] ? $::env(TRUNK_ECO) : "trunk_eco"}]
+open_stage $eco_name/draw func $corners
 set block [ord::get_db_block]
-set eco_dir $build_dir/trunk_eco
+set eco_dir $build_dir/$eco_name
 set report [open $eco_dir/spliced.txt w]
 
 set before [read_nets_text $eco_dir/draw_before.txt]
@@ -261,4 +262,4 @@ close $report
 puts "kept: [llength $kept_trunk] drawn trunk nets, [llength $kept_signal] signal nets routed again"
 
 write_off_rule [trunk_nets] $eco_dir/spliced_off_rule.txt
-save_stage trunk_eco/spliced
+save_stage $eco_name/spliced

@@ -426,9 +426,9 @@ check-routed: $(BUILD_DIR)/16_eco.odb
 # CONTINUOUS INTEGRATION
 # The function checks and the clock-gate activity bench run beside the layout flow. The flow's branch
 # checks the floorplan and scan rules and, beside the clock tree and routing, the sign-off constraints
-# on the placed layout; then both modes of the routed layout beside the clock-trunk ECO's routing, the
-# scan shift of all eight chains, the four-state reset and the equivalence of the routed netlist. The
-# trunk check runs on the ECO's routing and is listed, not failed, while signoff/pending holds it.
+# on the placed layout; then both modes of the routed layout beside the mended trunk's routing (1.1's,
+# 1.2's and 1.3's stages), the scan shift of all eight chains, the four-state reset and the equivalence
+# of the routed netlist. The trunk check runs on the mended trunk's spliced layout and must pass.
 CI_THREADS := 3
 .PHONY: ci-function ci-layout ci-early ci-trunk
 ci:
@@ -448,9 +448,7 @@ ci-early: $(BUILD_DIR)/placed.def
 	signoff run signoff/rxdsp_eco.toml --early $(BUILD_DIR)/placed.def --out build/signoff/ci-early -j $(CI_THREADS)
 
 ci-trunk: $(MEND_ECO_DIR)/spliced.odb
-	@$(MAKE) grade-trunk LAYOUT=$(MEND_ECO_DIR)/spliced.odb CHECK_DIR=$(MEND_ECO_DIR)/checks \
-		|| { grep -q '^CLOCK TRUNK: FAIL' $(MEND_ECO_DIR)/checks/grade-trunk.log && \
-		echo "ci-trunk: the clock-trunk check fails, as signoff/pending lists"; }
+	@$(MAKE) grade-trunk LAYOUT=$(MEND_ECO_DIR)/spliced.odb CHECK_DIR=$(MEND_ECO_DIR)/checks
 
 # SIGN-OFF
 # Version 1.3 is the mended trunk's layout, signed off by signoff/rxdsp_eco.toml with the own checks

@@ -391,9 +391,12 @@ foreach blockage [$block getObstructions] {
 puts "[dict size $redraw] trunk nets to redraw, $shape_count shapes indexed"
 
 # Crowded rule pieces: those within the rule's spacing of a shape of another net that is not movable.
-# A crowded piece longer than 50 um is left as it is: drawn again, the 334 um met5 run at the top of
-# the symbol tree (clock_trunk_repeater1_net) slowed every stage below it by 15 to 21 ps at the slow
-# corner and cost 0.088 ns of setup slack (runs/22).
+# A crowded piece longer than 50 um is left as it is. The first full drawing, with no such limit, drew
+# the 334 um met5 run at the top of the symbol tree (clock_trunk_repeater1_net) again; every clock
+# stage below it was 15 to 21 ps slower at the slow corner, and setup fell by 0.088 ns in all. That
+# loss had other causes too: the drawing's detours on lower trunk nets (25 to 27 fF on
+# clock_trunk_repeater3_net and clock_sb_repeater1_net) and two slower cells on the data path whose
+# nets were routed again longer (runs/22).
 set crowded_limit 50000
 proc crowded {rect net_name areas} {
     global bucket shape grid rule_spacing trunk_names crowded_limit

@@ -21,7 +21,7 @@ set mend_moves {
 }
 # clock_sabaa_free9, 3.68 um east, the width of the one fill cell beside it (its west neighbour is a
 #   logic cell): its A pin lies 0.64 um west of a VPWR met4 strap, with clock_sabaa_free10_net's met4
-#   rule wire 1.6 um further west. In place, the join ran 45 um round the strap, and the clock
+#   rule wire 1.6 um further west. In place, the join ran 66.6 um round the strap, and the clock
 #   transition at clock_sabaa_net's loads rose to 0.393 ns, within the guard's 10 ps of the 0.40 ns
 #   limit; east of the strap, the join is 12.8 um.
 # clock_nbbba_gated0, 1.84 um west (one fill cell): its A pin lies in the 1.66 um between the met4 rule
@@ -72,11 +72,13 @@ set mend_rebuild_pins {
 
 # PATH LIMITS
 # {net, longest path of one join in um} where the drawing's 150 um does not reach; the guard's
-# extraction shows the cost (runs/23). clock_sb_repeater1_net's join is 40 um once the self-check
-# sees its jog between neighbouring met5 tracks as one shape (1.2's search went round it, 234 um).
+# extraction shows the cost (runs/23). clock_sb_repeater1_net's join is 40 um once notches against
+# the net's own wire are judged by the path's self-check, which sees a jog between neighbouring met5
+# tracks as one shape (1.2's grid search refused the track beside the part's end, 234 um).
 # clock_sabab_gated1_net's two joins are 134 and 154 um: the via4 of its old met5 jog stays until the
-# last pruning, 1.09 um from the straight track, a notch that the self-check refuses. Pruning such
-# stubs before the search (tried) also took the access of its clock gate's pin and left it undrawn.
+# last pruning, its met5 pad 1.09 um from a run on the straight track, a notch that the self-check
+# refuses. Pruning such stubs before the search (tried twice) left the clock gate's pin without a
+# join.
 set mend_path_limits {
     clock_nbbbb_net 160
     clock_sabab_gated1_net 160

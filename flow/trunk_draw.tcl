@@ -25,12 +25,16 @@ file mkdir $eco_dir
 set mend_mode [info exists ::env(DRAW_SETTINGS)]
 set rebuild_pins {}
 set net_path_limits {}
+set take_out {}
 if {[info exists ::env(DRAW_SETTINGS)]} {
     source $::env(DRAW_SETTINGS)
     foreach pin $mend_rebuild_pins {
         dict set rebuild_pins $pin 1
     }
     set net_path_limits $mend_path_limits
+    if {[info exists mend_take_out]} {
+        set take_out $mend_take_out
+    }
 }
 proc plain_name {name} {
     return [string map {\\ {}} $name]
@@ -1485,6 +1489,25 @@ proc redraw_net {net {only {}}} {
         } else {
             lappend keep $item
         }
+    }
+    # Wire that the settings name (mend_take_out: a net and boxes in um) goes with the pieces: each
+    # item of the net that lies wholly within one of the boxes.
+    if {[dict exists $::take_out $name]} {
+        set boxes [lmap box [dict get $::take_out $name] { lmap v $box { expr {round($v * 1000)} } }]
+        set named {}
+        foreach item $keep {
+            set inside 1
+            foreach rect [item_rects $item] {
+                if {![inside_areas {*}[lrange $rect 1 4] $boxes]} {
+                    set inside 0
+                }
+            }
+            if {$inside} {
+                dict set named $item 1
+                lappend bad_rects [lindex [item_rects $item] 0]
+            }
+        }
+        set keep [lmap item $keep { expr {[dict exists $named $item] ? [continue] : $item} }]
     }
     # A pin to draw again loses its access: each group of the net's items below met4 (wire, fill and
     # vias up to met4), joined below met4, that meets no pin but the pins drawn again and lies within

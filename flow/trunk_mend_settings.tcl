@@ -75,14 +75,20 @@ set mend_rebuild_pins {
 # extraction shows the cost (runs/23). clock_sb_repeater1_net's join is 40 um once notches against
 # the net's own wire are judged by the path's self-check, which sees a jog between neighbouring met5
 # tracks as one shape (1.2's grid search refused the track beside the part's end, 234 um).
-# clock_sabab_gated1_net's two joins are 134 and 154 um: the via4 of its old met5 jog stays until the
-# last pruning, its met5 pad 1.09 um from a run on the straight track, a notch that the self-check
-# refuses. Pruning such stubs before the search (tried twice) left the clock gate's pin without a
-# join.
 set mend_path_limits {
     clock_nbbbb_net 160
-    clock_sabab_gated1_net 160
     clock_sb_repeater1_net 240
+}
+
+# WIRE TAKEN OUT WITH THE PIECES
+# {net {box in um ...}}: each item of the net that lies wholly within a box goes with the net's pieces
+# off the rule. clock_sabab_gated1_net's old met5 jog left a via4 and the met4 below it, from the
+# clock gate's pin access up to the jog's track, 1.09 um from the straight track: a notch that the
+# path's self-check refuses. Kept, the joins went round for 134 and 154 um, and 118 um of that on met4
+# hung on the gate's CLK pin before met5 joined it to the driver, an antenna ratio of 480 on met4
+# against 400 (run Q's first record run). Taken out, the straight joins stand.
+set mend_take_out {
+    clock_sabab_gated1_net {{933.0 771.0 935.0 778.0}}
 }
 
 # SELF-CHECK

@@ -1,14 +1,14 @@
 QUABBIN-RXDSP design review
 ===========================
 
-The plan was reviewed before design work by readers who had no part in it
-and were given only the requirements and the plan. Each finding below came
-with a failing case, and the plan was fixed before the RTL was written. A
-second reading of the plan later added the cases marked SR. The clock plan
-was revised after the first full pass, and a review of the revised plan added
-the cases marked CR, which refine DR-6. Their fixes are in the
-specification's clock tree section and in the layout of version 1.0 (runs L
-and N, commits 878fcf0 and 76e6f3b). A row stays open until the test or run named in it passes.
+The plan's review found the faults below, each with a failing case, and
+the plan was fixed before the RTL was written. A second reading of the plan
+later added the cases marked SR. The clock plan was revised after the first
+full pass, and a review of the revised plan added the cases marked CR, which
+refine DR-6. Their fixes are in the specification's clock tree section, in
+the layout of version 1.0 (runs L and N, commits 878fcf0 and 76e6f3b) and in
+the trunk stages of versions 1.1 to 1.3 (runs O, P and Q). A row stays open
+until the test or run named in it passes.
 
 .. list-table::
    :header-rows: 1
@@ -85,12 +85,11 @@ and N, commits 878fcf0 and 76e6f3b). A row stays open until the test or run name
        first full pass and refined by rows CR-1 to CR-3.
      - own insertion and skew script at every corner after the clock tree
        and after routing; trunk grade check
-     - partly: on version 1.2's layout (run P, the revised tree of
-       flow/cts_designed.tcl, the trunk ECO and the drawn trunk) insertion
-       and skew pass at every corner (4.196 ns and 0.570 ns at ss by the own
-       check) and sign-off's 150 ps at typical passes (16 of 16 (pass; 147.4 ps at typical against 150 ps)); the trunk
-       rule fails with 22 short wires off it and 2 within its spacing (runs
-       17, 19, 21 and 22)
+     - pass: on version 1.3's layout (run R, the revised tree of
+       flow/cts_designed.tcl and the trunk stages of 1.1 to 1.3) insertion
+       and skew pass at every corner (4.213 ns and 0.573 ns at ss by the own
+       check), sign-off's clock checks pass (16 of 16; 147.4 ps at typical against 150 ps), and the trunk
+       rule passes (runs 17, 19, 21, 22 and 23)
    * - DR-7
      - After a symbol-domain reset the history and delay SRAMs hold old
        words that feed the LMS, an offset near 4096 reads words already
@@ -230,15 +229,14 @@ and N, commits 878fcf0 and 76e6f3b). A row stays open until the test or run name
      - ``make grade-trunk`` after clock routing and on the final layout, and
        the sign-off faults that move a trunk run to met3 or narrow it, which
        join sign-off once the check passes
-     - open: with every tree cell held clear of the straps, the trunk held to
-       met4 and met5 and routed first, 1.0 (run L) leaves 468 wires off the
+     - pass: with every tree cell held clear of the straps, the trunk held to
+       met4 and met5 and routed first, 1.0 (run L) left 468 wires off the
        rule and 11 within its spacing (runs/17, runs/19, runs/20); 1.1's
-       metal-only ECO (run O, runs/21) leaves 100 and 6; 1.2's drawn trunk
-       (run P, runs/22) leaves 22 and 2: 6 pins whose via stack a supply
-       strap holds, 3 pins held by another trunk net's or their own wire,
-       3 joins over the drawing's 150 um path limit, and the top net's met5
-       line ends 2.32 um apart, which the first full drawing moved with a
-       setup miss of 7 ps
+       metal-only ECO (run O, runs/21) left 100 and 6 and 1.2's drawn trunk
+       (run P, runs/22) 22 and 2. Version 1.3 (run Q, runs/23) moves four
+       tree cells out of the straps' way and draws the last pins and joins:
+       the trunk check passes with none left, and sign-off's faults that
+       move a trunk run to met3 or narrow it are caught
    * - CR-3
      - The revised budget does not close. A gated register near (2500, 600)
        um is reached from the root at (1257, 910) um through six

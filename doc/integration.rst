@@ -9,20 +9,21 @@ the folder that ``make handoff`` writes, build/rxdsp/handoff/. These notes
 give what the chip needs from the block and what the block needs from the
 chip.
 
-The block is version 1.2: version 1.1's layout with the clock trunk's
-remaining faults drawn by script and the signal nets beside the drawn wire
-routed again (runs record "Version 1.2: drawn clock trunk"). Cells,
-placement, netlist, pins and outline are 1.0's, as sign-off's [frozen]
-check confirms, so the pins, scan chains, supply and integration rules
-below hold for versions 1.0 to 1.2. The hand-off set is written from the
-drawn trunk's database. Run P, the release build of 1.2 on a fresh clone
-of commit 575d140 from an empty build folder, gives its sign-off figures:
-setup +0.0616 ns at ss_100C_1v60, hold +0.0964 ns, 279.9 mW,
-14.0 mV (0.78%) mV of drop, insertion 4.196 ns and skew 0.570 ns at ss. The
-tables below are from run P unless they name another run. A table or
-paragraph that names run H (commit 2421640) refers to an earlier layout
-with the tool's clock tree, and one that names run L (commit 878fcf0) to
-1.0's layout.
+The block is version 1.3: version 1.2's layout with the clock trunk mended
+(runs record "Version 1.3: mended clock trunk"), a placement and metal ECO
+of version 1.0's routed database. The netlist, pins and outline are 1.0's,
+as sign-off's [frozen] check confirms. Four clock cells and twelve fill
+cells moved, each named in signoff/rxdsp_eco.toml, so the pins, scan
+chains, supply and integration rules below hold for versions 1.0 to 1.3.
+The hand-off set is written from the mended trunk's database. Run R, the
+release build of 1.3 on a fresh clone of commit 0bcd9de from an empty build
+folder, gives its sign-off figures: setup +0.0659 ns at ss_100C_1v60,
+hold +0.0964 ns, 279.9 mW, 14.0 mV (0.78%) of drop, insertion 4.213 ns
+and skew 0.573 ns at ss. The tables below are from run R unless they name
+another run. A table or paragraph that names run H (commit 2421640) refers
+to an earlier layout with the tool's clock tree, one that names run L
+(commit 878fcf0) to 1.0's layout, and one that names run P (commit 575d140)
+to 1.2's.
 
 Hand-off set
 ------------
@@ -58,7 +59,7 @@ Hand-off set
        were written from, and how to run the grade set-up
 
 The timing views are written in one session per corner from the routed
-database, on the drawn trunk stage's extraction of that corner, which is made by OpenROAD
+database, on the mended trunk stage's extraction of that corner, which is made by OpenROAD
 with the kit's rules and contact resistance as sign-off makes it; the SPEF
 files are that extraction. The
 SDC files are written from flow/constraints with every value resolved: the
@@ -93,9 +94,9 @@ Pins
 
 Positions are those of the pin centres in um from the block's lower-left
 corner, taken along the edge (y on the west and east edges, x on the south
-and north edges). The table is written by flow/pin_table.py from run P's
+and north edges). The table is written by flow/pin_table.py from run R's
 released DEF, and ``make handoff`` writes the same table to pins.rst (run
-P's pins.rst holds every row below; the pins are 1.0's, which [frozen]
+R's pins.rst holds every row below; the pins are 1.0's, which [frozen]
 keeps). Signal pins are
 0.3 um wide on met3 and met4 and 0.14 um on met2. Where a bus has bits on
 two layers, each layer has a row. Bits that share a range with other ports
@@ -310,7 +311,7 @@ the block at the pins on the west and east edges, where it meets the end
 of every strap. The north and south pins lie inside the obstruction, and the
 VPWR ones behind the VGND ring. Sign-off's drop analysis takes all 258 pin
 shapes as ideal sources and finds 14.0 mV (0.78%) on each rail. Fed at the
-50 west and east pins of each net alone (``make edge-drop`` on run P's
+50 west and east pins of each net alone (``make edge-drop`` on run R's
 layout), the block drops 14.9 mV (0.83%) at 279.9 mW with 8 mW a SRAM. The limit of 2% is
 shared with the chip's grid, which then has 1.2 points of the supply.
 
@@ -342,10 +343,10 @@ balances its launch and capture against the mean arrival in the first table
 below.
 
 .. list-table:: Arrival at the reference register of the port budgets, midway
-   between early and late, on run P's released database: the register
+   between early and late, on run R's released database: the register
    nearest the mean arrival that sign-off's constraints name, timed by the
-   layout tool on the drawn trunk's extraction, which is sign-off's
-   (``make clock-report`` at commit f75fd77 on run P's build)
+   layout tool on the mended trunk's extraction, which is sign-off's
+   (``make clock-report`` on run R's build)
    :header-rows: 1
 
    * - clock
@@ -353,8 +354,8 @@ below.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk_sym``
-     - 3.624 ns
-     - 1.972 ns
+     - 3.625 ns
+     - 1.973 ns
      - 1.356 ns
    * - ``clk_reg``
      - 1.004 ns
@@ -363,7 +364,7 @@ below.
 
 .. list-table:: Late arrival (minimum / mean / maximum, ns) with the grade
    derates and a buf_4 driving the clock pin, from ``make clock-report``
-   on run P's released database
+   on run R's released database
    :header-rows: 1
 
    * - clock
@@ -373,19 +374,19 @@ below.
      - all sinks
    * - ``clk_sym``
      - ss_100C_1v60
-     - 3.804 / 3.886 / 4.153
-     - 3.740 / 3.953 / 4.144
-     - 3.625 / 3.931 / 4.196
+     - 3.804 / 3.886 / 4.149
+     - 3.741 / 3.955 / 4.161
+     - 3.640 / 3.933 / 4.213
    * - ``clk_sym``
      - tt_025C_1v80
-     - 2.012 / 2.060 / 2.210
-     - 1.973 / 2.082 / 2.173
-     - 1.915 / 2.071 / 2.210
+     - 2.012 / 2.060 / 2.208
+     - 1.973 / 2.083 / 2.181
+     - 1.923 / 2.071 / 2.208
    * - ``clk_sym``
      - ff_n40C_1v95
-     - 1.387 / 1.419 / 1.521
-     - 1.360 / 1.429 / 1.488
-     - 1.322 / 1.424 / 1.521
+     - 1.387 / 1.419 / 1.519
+     - 1.360 / 1.430 / 1.493
+     - 1.327 / 1.424 / 1.519
    * - ``clk_reg``
      - ss_100C_1v60
      - 1.021 / 1.093 / 1.110
@@ -405,9 +406,9 @@ below.
 The clock report counts as port registers those in the fan-out of an input
 or the fan-in of an output (45 on ``clk_sym``, 49 on ``clk_reg``). The
 timing views give the same tree without derates and without the port
-driver. At the smallest input slew of their clock-tree tables (run P's
+driver. At the smallest input slew of their clock-tree tables (run R's
 views, minimum and maximum paths, rising and falling edges) they span
-2.860 to 3.363 ns at ss, 1.622 to 1.913 ns at tt and 1.125 to 1.325 ns at
+2.872 to 3.379 ns at ss, 1.630 to 1.910 ns at tt and 1.130 to 1.324 ns at
 ff for ``clk_sym``, and 0.677 to 0.782, 0.381 to 0.449 and 0.261 to 0.309
 ns for ``clk_reg``.
 
@@ -607,8 +608,9 @@ All 9,422 flops are scan flops (sky130_fd_sc_hd__sdfrtp and sdfxtp), in
 eight chains from ``scan_in[c]`` to ``scan_out[c]``, stitched by placement.
 None inverts.
 
-.. list-table:: Scan chains of run P's routed netlist (``make scan-shift``
-   on run P's layout; the netlist is 1.0's, which [frozen] keeps)
+.. list-table:: Scan chains of run R's routed netlist (``make scan-shift``
+   on run R's layout in its record run; the netlist is 1.0's, which [frozen]
+   keeps)
    :header-rows: 1
 
    * - chain
@@ -639,12 +641,12 @@ Power and drop
 --------------
 
 .. list-table:: Power over the workload test (138 us at 9.615 ns, mode
-   func, tt_025C_1v80) and static drop, from run P's release sign-off run
+   func, tt_025C_1v80) and static drop, from run R's record sign-off run
    (the instance table of its power check, grouped as it groups them)
    :header-rows: 1
 
    * - item
-     - run P
+     - run R
    * - total
      - 279.9 mW, 155 mA through each of VPWR and VGND at 1.8 V
    * - standard cells
@@ -660,8 +662,9 @@ Power and drop
 Run J, the same design with the tool's clock tree, drew 258.0 mW, 30.6 mW of
 it in the clock. The designed tree drives its trunk on met4 and met5 at
 double width through 1,287 clock buffers and inverters and 577 gate copies,
-which costs about 21 mW more. The drawn trunk of version 1.2 adds 0.1 mW
-to the clock over 1.0 (run L: 51.6 mW).
+which costs about 21 mW more. The trunk stages of versions 1.2 and 1.3
+move the clock power little (run L, 1.0: 51.6 mW; run P, 1.2: 51.7 mW; run
+R, 1.3: 51.7 mW).
 
 Sign-off counts each SRAM at its Liberty power plus the 8 mW per macro that
 the locked limits state, 12 mW in all, and spreads the whole at the
@@ -688,30 +691,19 @@ What the SRAM figures rest on
 Status
 ------
 
-Run P ends SIGNOFF PASS in its record run and in its release run
-(``signoff run signoff/rxdsp_eco.toml --release``, SIGNOFF PASS, 32 checks, release true). They
-cover timing in both modes at every corner (setup +0.0616 ns at
+Run R ends SIGNOFF PASS in its record run and in its release run
+(``signoff run signoff/rxdsp_eco.toml --release``, SIGNOFF PASS, 32 checks,
+release true). They
+cover timing in both modes at every corner (setup +0.0659 ns at
 ss_100C_1v60, hold +0.0964 ns), the electrical limits, constraints,
 clocks, DRC, LVS, antennas, the drop, equivalence, the [frozen] table
 against 1.0's final DEF, bench, coverage, mutants and the faults of the own
-checks. The project's own checks pass except the clock-trunk rule, so the
-block is not signed off. The command does not measure the clock-trunk
-rule, and its release bars do not read the project's own pending row for
-it, so that pass does not cover the rule. The project overview
+checks, the clock-trunk check's included. Every own check passes, the
+clock-trunk rule included (0 wires off the rule, 0 within its spacing), so
+the block is signed off to the targets. The project overview
 (QUABBIN-RXDSP, section "Targets and results") gives every figure.
 
-Pending (signoff/pending):
-
-- Clock trunk. The grade's rule that every clock-trunk wire lie on met4 or
-  met5 at double width and spacing is not met. On 1.2's layout 22 short
-  wires are off it: jogs on met1 to met3 at 10 pins whose via stack up to
-  met4 a supply strap, another trunk net or the net's own wire holds
-  within 2 um, and met4 and met5 pieces of three joins whose rule path
-  would be over the drawing's 150 um limit. 2 rule wires, the met5 line
-  ends of the two top nets of the symbol tree, lie 2.32 um apart against
-  3.2 um. Version 1.1 had 100 and 6, and 1.0 had 468 and 11. The tree
-  meets the 4.5 ns insertion cap and the 0.6 ns skew (4.196 and 0.570 ns
-  at ss).
+Pending (signoff/pending): nothing.
 
 Not checked:
 
@@ -743,10 +735,13 @@ sky130A kit (``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE``).
    * - ``make draw``
      - 1.2: the drawn trunk on 1.1's routed database, its DEF, both
        netlists, the merged GDS and its extraction in build/rxdsp/draw/
+   * - ``make mend``
+     - 1.3: the mended trunk on 1.2's routed database, its DEF, both
+       netlists, the merged GDS and its extraction in build/rxdsp/mend/
    * - ``make handoff``
-     - the whole flow, the trunk ECO, the drawn trunk, the views and the
-       hand-off folder: 1225 s from an empty build folder with eight
-       threads (run P), about 35 s on a routed build whose views are up to
+     - the whole flow, the trunk stages of 1.1 to 1.3, the views and the
+       hand-off folder: 1386 s from an empty build folder with eight
+       threads (run R), about 35 s on a routed build whose views are up to
        date
    * - ``make handoff-check``
      - every view read back in a session of its own: the abstract, each
@@ -757,8 +752,8 @@ sky130A kit (``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE``).
    * - ``make clock-report``
      - the clock arrivals above, into build/rxdsp/reports/
    * - ``make signoff``
-     - the whole sign-off run of the drawn trunk's layout and the own
-       checks, 2649 s with the own checks (run P)
+     - the whole sign-off run of the mended trunk's layout and the own
+       checks, 2789 s with the own checks (run R)
    * - ``make edge-drop``
      - sign-off's power and drop checks fed at the west and east pins alone
 

@@ -310,3 +310,23 @@ route's, DRC the router's count at the end of detailed route.
      - 
      - 0
      - 2.98 mm2, 63%
+   * - `23 <23_mended_trunk.rst>`_ (run Q, 81e0c17)
+     - mended trunk, first clean build: trunk check passes (0 and 0), but the
+       record run fails sign-off's antenna check on clock_sabab_gated1_net
+       (ratio 480 against 400); stopped in DRC
+     - +0.066
+     - 0
+     - +0.072
+     - 
+     - 0
+     - 2.98 mm2, 63%
+   * - `23 <23_mended_trunk.rst>`_ (run R, 0bcd9de, version 1.3)
+     - mended trunk with the old jog's stub taken out, record and release
+       run, empty build folder: SIGNOFF PASS, 31 checks recorded and 32 at
+       release, [frozen] 10 of 10; own trunk check passes (0 and 0)
+     - +0.066
+     - 0
+     - +0.072
+     - 
+     - 0
+     - 2.98 mm2, 63%

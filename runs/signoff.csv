@@ -32,8 +32,8 @@ rxdsp_eco,hold_slack_ns,0.096443
 rxdsp_eco,latency_spread_cycles,0
 rxdsp_eco,max_delays_ns,49.615
 rxdsp_eco,period_ns,9.615
-rxdsp_eco,power_mw,279.878
-rxdsp_eco,setup_slack_ns,0.06164
+rxdsp_eco,power_mw,279.892
+rxdsp_eco,setup_slack_ns,0.065925
 rxdsp_eco,synth_cells,102026
 rxdsp_eco,timed_endpoints,67783
-rxdsp_eco,wire_length_um,5.44487e+06
+rxdsp_eco,wire_length_um,5.44564e+06

@@ -544,8 +544,10 @@ Resets and sequencing
 Each domain has its own active-low reset, asserted asynchronously and
 released through a two-flop synchronizer on its own clock, so the clock of
 a domain must run for its reset to be released. In test mode the flops'
-asynchronous resets come straight from the pins. The domains may be reset
-in any order and alone. The specification (section "Resets and clocks") and
+asynchronous resets come straight from the pins. At power-up ``rst_reg_n``
+must be asserted before ``rst_sym_n`` is first released. After that the
+domains may be reset in any order and alone. ``clk_reg`` may be stopped while
+``rst_reg_n`` is held low. The specification (section "Resets and clocks") and
 the interface notes (section "Resets at the register port") give the
 outcome of every overlap.
 
@@ -569,7 +571,8 @@ outcome of every overlap.
      - ``reg_ack`` and ``reg_rdata`` 0 and ``reg_req`` ignored, while an
        access already forwarded completes in the symbol domain without an
        acknowledge
-     - ``reg_req`` is taken from the first ``clk_reg`` edge
+     - ``reg_req`` is taken from the third ``clk_reg`` edge after the
+       release (the first in test mode)
 
 The symbol domain runs at a fixed latency. The sample on ``adc_data`` at
 edge k leaves on ``rx_sym`` after edge k + 80.

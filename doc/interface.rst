@@ -189,10 +189,12 @@ The port is a four-phase level handshake on ``clk_reg``:
 4. The requester may raise ``reg_req`` again once ``reg_ack`` is low.
 
 Count as edge 0 the first rising edge of ``clk_reg`` that samples
-``reg_req`` high. With no reset in between, ``reg_ack`` rises after edge 8
-or edge 9, whatever the phase between the two clocks, and falls after the
-first edge that follows the edge sampling ``reg_req`` low. ``reg_rdata`` is 0
-outside an acknowledged read.
+``reg_req`` high. With both reset pins high from the ``clk_reg`` edge before
+edge 0 until the acknowledge, ``reg_ack`` rises after edge 8 or edge 9 in the
+functional mode, whatever the phase between the two clocks. In the shift mode
+its timing is free. ``reg_ack`` falls after the first edge that follows the
+edge sampling ``reg_req`` low. ``reg_rdata`` is 0 outside an acknowledged
+read.
 
 Resets at the register port
 ---------------------------
@@ -213,7 +215,10 @@ Resets at the register port
      - taken as a new request and acknowledged once
    * - ``rst_sym_n`` low with a request pending or arriving
      - no acknowledge; the access is made once after the reset ends, and
-       acknowledged from that execution
+       acknowledged from that execution, unless the reset starts less than
+       two ``clk_reg`` periods before the ``clk_reg`` edge that raises
+       ``reg_ack``: the acknowledge then comes from the execution before the
+       reset, and the access may be made once more after it
    * - ``rst_sym_n`` low after a request is acknowledged, ``reg_req`` still
        high
      - ``reg_ack`` stays high until ``reg_req`` falls; the access is not
@@ -332,7 +337,9 @@ side effects.
      - ro
      -
      - bit 0: every history and the delay line written since the reset
-       (index 4096 reached); bits 7:4 window 0 to 3 reloading
+       (index 4096 reached); bits 7:4 window 0 to 3 reloading (set at the
+       edge of a slide or offset write for the 128 edges in which its
+       updates are held)
 
 Bits not listed read as 0 and ignore writes. Configuration fields take
 effect at the edge of the write.

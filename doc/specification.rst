@@ -79,9 +79,10 @@ defined by the edge at which ``adc_data`` is captured: ``x(k)`` is the value
 of ``adc_data`` at edge ``k``, and ``t(k)`` is the value of ``tx_sym`` at the
 same edge. Edge 0 is the second rising edge of ``clk_sym`` after the edge at
 which the reset synchronizer first samples ``rst_sym_n`` high (the two
-synchronizer stages take edges -2 and -1). All signals before index 0 are
-zero: ``x(k) = t(k) = z(k) = a(k) = 0`` for ``k < 0``. "After edge ``e``"
-means the value a register holds between edges ``e`` and ``e + 1``.
+synchronizer stages take edges -2 and -1). In test mode edge 0 is the first
+rising edge of ``clk_sym`` after ``rst_sym_n`` rises. All signals before
+index 0 are zero: ``x(k) = t(k) = z(k) = a(k) = 0`` for ``k < 0``. "After
+edge ``e``" means the value a register holds between edges ``e`` and ``e + 1``.
 
 Every adapted coefficient is a 16-bit signed register ``R``. The datapath
 uses its top ``W`` bits, ``R >>> (16 - W)``.
@@ -306,6 +307,8 @@ Each unit has an enable, a step exponent ``step`` (the step is
 index ``m`` is made when the unit is enabled and ``m mod 2^dec = 0``, so a
 unit adapts once every 1 to 128 symbols. Every update saturates the 16-bit
 register at -32768 and 32767.
+Start-up from the reset settings is promised only on a line whose eye is open
+before adaptation.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +327,7 @@ register at -32768 and 32767.
      - ``P1_b := P1_b + mu sgn(rp(m)) sgn(eh(m-1))``,
        ``P2_b := P2_b + mu sgn(rp(m)) sgn(eh(m-2))``
 
+The target and predictor rows act on the 16-bit registers.
 The predictor update uses only branch ``b = (ahat(m), ahat(m-1), ahat(m-2))``.
 Its error terms are those of the detector, formed on the final decisions:
 ``eh(i) = zd(i) - (16 ahat(i) + gd1 ahat(i-1) + gd2 ahat(i-2))`` and
@@ -354,7 +358,8 @@ A slide or an offset write at edge ``E`` starts a reload of that window. The
 window's estimate is 0 for ``z(k)`` with ``k = E`` to ``E + 15``, and its
 updates (and slide checks) are held at edges ``E + 1`` to ``E + 128``, so
 that both its filter and its update data are refilled at the new offset
-before they are used.
+before they are used. An update due at edge ``E`` itself is made, with the
+data of the old offset.
 
 With auto-slide on, a window is checked at each edge at which its update is
 due. Let ``M`` be the slide margin and ``N`` the slide hold, both registers.
@@ -476,12 +481,12 @@ The sequence of one access is:
 The ``alive`` flag is cleared asynchronously by the symbol-domain reset and
 set by the first edge after it, so a completion or read data cleared by a
 reset is never acknowledged, even when it was already in the synchronizer.
-A symbol-domain reset that starts within about 55 ns of the acknowledge (the
-synchronizer delay) is not seen by the check. The access was then made and
-its data captured before the reset, so the acknowledge is right for a read,
-and a written coefficient is returned to its reset value by the reset that
-follows. A reset pulse shorter than about 22 ns can be missed by the check in
-the same way.
+A symbol-domain reset that starts less than two ``clk_reg`` periods before
+the ``clk_reg`` edge that raises ``reg_ack`` is not seen by the check,
+whatever its length, because the completion and the alive flag reach the
+register side through two flops. The access was then made and its data
+captured before the reset, so the acknowledge is right for a read, and a
+written coefficient is returned to its reset value by the reset that follows.
 The buses cross flop to flop as held data, qualified by the synchronized
 levels, and each crossing path is bounded to one symbol period.
 

@@ -21,7 +21,7 @@ analyze = laypnr -threads $(CHECK_THREADS) -no_splash -exit $(1)
 simulate = poppy sim --threads $(CHECK_THREADS) -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 --top $(1) $(2)
 
 # $(call prove,FOLDER,NETLIST,STAGES): the netlist against the RTL; only exit 0 with this verdict passes
-prove = tools/prove.sh $(1) $(2) $(3) $(GRADE_DIR) $(RTL_FILES)
+prove = tools/prove.sh $(1) $(2) $(3) $(GRADE_DIR) $(CHECK_RTL)
 proved = Verdict: EQUIVALENT (exit 0)
 
 # What the tools print on every run, left out of the checks' summaries but kept in their logs

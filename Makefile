@@ -1,5 +1,4 @@
 include tools/tools.mk
--include checks/checks.mk
 
 BUILD_DIR := build/rxdsp
 GRADE_DIR := build/grade
@@ -20,7 +19,7 @@ CONSTRAINTS := $(wildcard flow/constraints/*.sdc)
 STAGE_COMMON := flow/settings.tcl flow/stage.tcl $(LAYOUT_HOOKS) $(CONSTRAINTS) $(GRADE_FILES) $(FLOW_LIBS)
 
 .PHONY: ci all grade synth floorplan macros taps pdn pins scan_swap place scan_stitch detail_place \
-        cts cts_repair shift_repair global_route detail_route fill eco final views handoff handoff-check edge-drop trunk draw mend clock-report check-routed signoff \
+        cts cts_repair shift_repair global_route detail_route fill eco final views handoff handoff-check edge-drop trunk draw mend patched patch_synth patch clock-report check-routed signoff \
         check-floorplan early picture versions clean-layout FORCE
 .DELETE_ON_ERROR:
 
@@ -104,11 +103,13 @@ $(eval $(call stage,eco,16_eco,flow/eco.tcl,$(BUILD_DIR)/15_fill.odb flow/extrac
 
 # FINAL OUTPUTS
 # Version 1.0's layout is written from the ECO stage to final/, version 1.1's, the clock-trunk ECO's,
-# to trunk/ and version 1.2's, the drawn trunk's, to draw/; version 1.3, the release, is the mended
-# trunk's layout in mend/ (below), from which the hand-off is made.
+# to trunk/, version 1.2's, the drawn trunk's, to draw/ and version 1.3's, the mended trunk's, to mend/.
+# Version 1.4, the release, is the logic and hold ECO's layout in patch/ (below), from which the
+# hand-off is made with the patched copy's constraints.
 FINAL_DIR := $(BUILD_DIR)/final
-RELEASE_STAGE := 19_mend
-RELEASE_DIR := $(BUILD_DIR)/mend
+RELEASE_STAGE := 20_patch
+RELEASE_DIR := $(BUILD_DIR)/patch
+RELEASE_CONSTRAINTS := build/patched/flow/constraints
 STREAM_LEFS := $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
 	$(foreach sram,$(SRAMS),$(GRADE_DIR)/lef/$(sram).lef)
 STREAM_GDS := $(PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(sram).gds)
@@ -136,11 +137,13 @@ doc/layout.png: $(RELEASE_DIR)/rxdsp.def flow/unit_picture.py
 VIEWS_DIR := $(BUILD_DIR)/views
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_SDC := $(addprefix $(VIEWS_DIR)/sdc/,$(notdir $(CONSTRAINTS)) rxdsp_grade.sdc)
+RELEASE_SDC := $(addprefix $(RELEASE_CONSTRAINTS)/,$(notdir $(CONSTRAINTS)))
 
-$(VIEWS_DIR)/rxdsp_%.lib $(VIEWS_DIR)/rxdsp_%.spef: $(BUILD_DIR)/$(RELEASE_STAGE).odb flow/views.tcl
-	$(call timed,views_$*,VIEW_CORNER=$* RELEASE_STAGE=$(RELEASE_STAGE) RELEASE_DIR=$(RELEASE_DIR) $(call lay_out,flow/views.tcl))
+$(VIEWS_DIR)/rxdsp_%.lib $(VIEWS_DIR)/rxdsp_%.spef: $(BUILD_DIR)/$(RELEASE_STAGE).odb flow/views.tcl $(RELEASE_SDC)
+	$(call timed,views_$*,VIEW_CORNER=$* RELEASE_STAGE=$(RELEASE_STAGE) RELEASE_DIR=$(RELEASE_DIR) \
+		CONSTRAINTS_DIR=$(RELEASE_CONSTRAINTS) $(call lay_out,flow/views.tcl))
 $(VIEWS_DIR)/rxdsp.lef $(VIEWS_DIR)/rxdsp.v: $(VIEWS_DIR)/rxdsp_ss_100C_1v60.lib
-$(VIEWS_DIR)/sdc/%.sdc: flow/constraints/%.sdc
+$(VIEWS_DIR)/sdc/%.sdc: $(RELEASE_CONSTRAINTS)/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 $(VIEWS_DIR)/sdc/rxdsp_grade.sdc: $(GRADE_DIR)/rxdsp_grade.sdc
@@ -190,9 +193,10 @@ $(HANDOFF_DIR)/pins.rst: $(RELEASE_DIR)/rxdsp.def flow/pin_table.py
 
 define handoff_sdc
 $(HANDOFF_DIR)/sdc/rxdsp_$(1)_$(2).sdc: $(BUILD_DIR)/$(RELEASE_STAGE).odb $(VIEWS_DIR)/rxdsp_$(2).spef flow/handoff_sdc.tcl \
-		flow/check_handoff.py $(CONSTRAINTS) $(GRADE_FILES)
+		flow/check_handoff.py $(RELEASE_SDC) $(GRADE_FILES)
 	@mkdir -p $$(@D)
-	$$(call timed,handoff_sdc_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$$@.new RELEASE_STAGE=$(RELEASE_STAGE) $$(call lay_out,flow/handoff_sdc.tcl))
+	$$(call timed,handoff_sdc_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$$@.new RELEASE_STAGE=$(RELEASE_STAGE) \
+		CONSTRAINTS_DIR=$(RELEASE_CONSTRAINTS) $$(call lay_out,flow/handoff_sdc.tcl))
 	python3 flow/check_handoff.py sdc $$@.new
 	mv $$@.new $$@
 endef
@@ -365,6 +369,108 @@ $(MEND_DIR)/rxdsp.gds: $(MEND_DIR)/rxdsp.def flow/stream.py
 
 mend: $(MEND_DIR)/rxdsp.def $(MEND_DIR)/rxdsp.v $(MEND_DIR)/rxdsp.gds
 
+# VERSION 1.4
+# Version 1.0's RTL, bench and constraints stay as they are, so that make rebuilds the layouts of 1.0 to
+# 1.3. Version 1.4's changes are patches in eco/, applied to a copy in build/patched: the adaptation
+# unit's due flags (rtl.patch), the bench's test of them (bench.patch) and the shift mode's timing of
+# the two clocks as one tester clock (constraints.patch). The copy's design.json names the copy.
+PATCHED := build/patched
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+PATCHED_RTL := $(addprefix $(PATCHED)/,$(RTL_FILES))
+PATCHED_CONSTRAINTS := $(PATCHED)/flow/constraints
+$(eval $(call content_stamp,patched,$(ECO_PATCHES) flow/patched_design.py design.json \
+	$(sort $(shell find rtl tb tests flow/constraints -type f))))
+PATCHED_SDC := $(addprefix $(PATCHED_CONSTRAINTS)/,$(notdir $(CONSTRAINTS)))
+$(PATCHED)/design.json $(PATCHED_RTL) $(PATCHED_SDC) &: $(STAMP_DIR)/patched.sum
+	rm -rf $(PATCHED)
+	mkdir -p $(PATCHED)/flow
+	cp -r rtl tb tests design.json $(PATCHED)/
+	cp -r flow/constraints $(PATCHED)/flow/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(PATCHED) < $$patch || exit 1; done
+	python3 flow/patched_design.py $(PATCHED)
+patched: $(PATCHED)/design.json
+
+# The copy's function-mode constraints time the same paths as 1.0's, which synthesis reads.
+PATCH_SYNTH := $(BUILD_DIR)/patch_synth/rxdsp.v
+$(eval $(call content_stamp,patch_synth,tools/synth.tcl $(PATCHED_RTL) $(CONSTRAINTS) $(GRADE_FILES) $(FLOW_LIBS)))
+$(PATCH_SYNTH): $(STAMP_DIR)/patch_synth.sum
+	$(call timed,patch_synth,$(call synthesize,$@,$(BUILD_DIR)/patch_synth,$(PATCHED_RTL)))
+patch_synth: $(PATCH_SYNTH)
+
+# VERSION 1.4 LAYOUT
+# A logic and hold ECO on 1.3's routed database. flow/patch_cones.py lists the patched netlist's new
+# due logic. flow/patch_logic.tcl copies it in, takes out the old due registers and their input logic
+# and repairs setup on the copy alone; flow/patch_hold.tcl repairs hold in the shift mode with delay
+# cells and places the new cells among locked ones. The
+# changed nets, and the nets whose li1 or met1 wire crosses a new or rewired cell
+# (flow/patch_blockers.py), are routed in a scratch session as in 1.2, with every other net held and
+# the trunk held grown by its rule, and spliced in. flow/patch_trim.tcl then sizes the copy for setup on
+# the extracted routed layout, and its changed nets are routed and spliced in the same way, twice. Then the
+# extraction, 20_patch, and patch/rxdsp.def, .v and .gds.
+PATCH_DIR := $(BUILD_DIR)/patch
+PATCH_ECO_DIR := $(BUILD_DIR)/patch_eco
+PATCH_ENV := TRUNK_ECO=patch_eco PATCHED_CONSTRAINTS=$(PATCHED_CONSTRAINTS)
+
+$(PATCH_ECO_DIR)/plan.txt: $(PATCH_SYNTH) $(BUILD_DIR)/synth/rxdsp.v flow/patch_cones.py $(GRADE_FILES)
+	@mkdir -p $(@D)
+	python3 flow/patch_cones.py $< $(BUILD_DIR)/synth/rxdsp.v $(GRADE_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $@
+
+$(eval $(call content_stamp,patch_logic,flow/patch_logic.tcl $(TRUNK_COMMON) $(PATCHED_SDC) \
+	$(PATCH_ECO_DIR)/plan.txt $(BUILD_DIR)/19_mend.odb $(MEND_DIR)/spef/ss_100C_1v60.spef))
+$(PATCH_ECO_DIR)/logic.odb: $(STAMP_DIR)/patch_logic.sum
+	$(call timed,patch_logic,$(PATCH_ENV) $(call lay_out,flow/patch_logic.tcl))
+
+$(eval $(call content_stamp,patch_hold,flow/patch_hold.tcl flow/patch_place.tcl flow/patch_blockers.py $(TRUNK_COMMON) $(PATCHED_SDC) \
+	$(PATCH_ECO_DIR)/logic.odb $(MEND_DIR)/spef/ss_100C_1v60.spef))
+$(PATCH_ECO_DIR)/placed.odb: $(STAMP_DIR)/patch_hold.sum
+	$(call timed,patch_hold,$(PATCH_ENV) $(call lay_out,flow/patch_hold.tcl))
+	python3 flow/patch_blockers.py $(PATCH_ECO_DIR)/draw.def $(PATCH_ECO_DIR)/draw_victims.txt $(PATCH_ECO_DIR)/draw_trunk.txt \
+		$(PATCH_ECO_DIR)/patch.txt $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+
+$(eval $(call content_stamp,patch_route,flow/patch_scratch.tcl flow/patch_splice.tcl $(DRAW_COMMON) $(PATCH_ECO_DIR)/placed.odb))
+$(PATCH_ECO_DIR)/spliced.odb: $(STAMP_DIR)/patch_route.sum
+	$(call timed,patch_scratch,$(PATCH_ENV) $(call lay_out,flow/patch_scratch.tcl))
+	$(call timed,patch_splice,$(PATCH_ENV) $(call lay_out,flow/patch_splice.tcl))
+
+PATCH_TRIM_DIR := $(BUILD_DIR)/patch_trim
+$(eval $(call content_stamp,patch_trim,flow/patch_trim.tcl flow/patch_place.tcl flow/patch_blockers.py flow/extract.tcl \
+	$(TRUNK_COMMON) $(PATCHED_SDC) $(PATCH_ECO_DIR)/spliced.odb))
+$(PATCH_TRIM_DIR)/placed.odb: $(STAMP_DIR)/patch_trim.sum
+	$(call timed,patch_trim,$(PATCH_ENV) $(call lay_out,flow/patch_trim.tcl))
+	python3 flow/patch_blockers.py $(PATCH_TRIM_DIR)/draw.def $(PATCH_TRIM_DIR)/draw_victims.txt $(PATCH_TRIM_DIR)/draw_trunk.txt \
+		$(PATCH_TRIM_DIR)/patch.txt $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+
+$(eval $(call content_stamp,patch_trim_route,flow/patch_scratch.tcl flow/patch_splice.tcl $(DRAW_COMMON) $(PATCH_TRIM_DIR)/placed.odb))
+$(PATCH_TRIM_DIR)/spliced.odb: $(STAMP_DIR)/patch_trim_route.sum
+	$(call timed,patch_trim_scratch,PATCH_ECO=patch_trim $(PATCH_ENV) $(call lay_out,flow/patch_scratch.tcl))
+	$(call timed,patch_trim_splice,PATCH_ECO=patch_trim $(PATCH_ENV) $(call lay_out,flow/patch_splice.tcl))
+
+PATCH_TRIM2_DIR := $(BUILD_DIR)/patch_trim2
+$(eval $(call content_stamp,patch_trim2,flow/patch_trim.tcl flow/patch_place.tcl flow/patch_blockers.py flow/extract.tcl \
+	$(TRUNK_COMMON) $(PATCHED_SDC) $(PATCH_TRIM_DIR)/spliced.odb))
+$(PATCH_TRIM2_DIR)/placed.odb: $(STAMP_DIR)/patch_trim2.sum
+	$(call timed,patch_trim2,TRIM_FROM=patch_trim/spliced TRIM_NAME=patch_trim2 $(PATCH_ENV) $(call lay_out,flow/patch_trim.tcl))
+	python3 flow/patch_blockers.py $(PATCH_TRIM2_DIR)/draw.def $(PATCH_TRIM2_DIR)/draw_victims.txt $(PATCH_TRIM2_DIR)/draw_trunk.txt \
+		$(PATCH_TRIM2_DIR)/patch.txt $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+
+$(eval $(call content_stamp,patch_trim2_route,flow/patch_scratch.tcl flow/patch_splice.tcl $(DRAW_COMMON) $(PATCH_TRIM2_DIR)/placed.odb))
+$(PATCH_TRIM2_DIR)/spliced.odb: $(STAMP_DIR)/patch_trim2_route.sum
+	$(call timed,patch_trim2_scratch,PATCH_ECO=patch_trim2 $(PATCH_ENV) $(call lay_out,flow/patch_scratch.tcl))
+	$(call timed,patch_trim2_splice,PATCH_ECO=patch_trim2 $(PATCH_ENV) $(call lay_out,flow/patch_splice.tcl))
+
+$(eval $(call content_stamp,patch_finish,flow/trunk_finish.tcl flow/extract.tcl $(TRUNK_COMMON) $(PATCH_TRIM2_DIR)/spliced.odb))
+$(BUILD_DIR)/20_patch.odb $(PATCH_DIR)/spef/ss_100C_1v60.spef &: $(STAMP_DIR)/patch_finish.sum
+	$(call timed,patch_finish,TRUNK_FROM=patch_trim2/spliced TRUNK_STAGE=20_patch TRUNK_DIR=$(PATCH_DIR) $(call lay_out,flow/trunk_finish.tcl))
+
+$(eval $(call content_stamp,patch_final,flow/trunk_final.tcl $(STAGE_COMMON) $(BUILD_DIR)/20_patch.odb))
+$(PATCH_DIR)/rxdsp.def $(PATCH_DIR)/rxdsp.v $(PATCH_DIR)/rxdsp_pg.v &: $(STAMP_DIR)/patch_final.sum
+	$(call timed,patch_final,TRUNK_STAGE=20_patch TRUNK_DIR=$(PATCH_DIR) $(call lay_out,flow/trunk_final.tcl))
+
+$(PATCH_DIR)/rxdsp.gds: $(PATCH_DIR)/rxdsp.def flow/stream.py
+	$(call timed,patch_stream,$(PYTHON_EXE) flow/stream.py $< $@ $(PLATFORM)/sky130hd.lyt $(STREAM_LEFS) -- $(STREAM_GDS))
+
+patch: $(PATCH_DIR)/rxdsp.def $(PATCH_DIR)/rxdsp.v $(PATCH_DIR)/rxdsp.gds
+
 # DROP FROM THE EDGE PINS
 # Sign-off's drop analysis again, fed at the met5 supply pins on the west and east edges alone, where
 # the chip's grid meets the block under the abstract's met5 obstruction.
@@ -373,7 +479,7 @@ $(EDGE_DROP_DIR)/rxdsp_edges.toml: $(RELEASE_DIR)/rxdsp.def flow/edge_sources.py
 	@mkdir -p $(@D)
 	python3 flow/edge_sources.py $< signoff/rxdsp_eco.toml $@
 
-edge-drop: final trunk draw mend $(EDGE_DROP_DIR)/rxdsp_edges.toml
+edge-drop: final trunk draw mend patch $(EDGE_DROP_DIR)/rxdsp_edges.toml
 	signoff run $(EDGE_DROP_DIR)/rxdsp_edges.toml --only power,ir --out build/signoff/edge-drop -j 4
 
 # CLOCK REPORTS
@@ -428,13 +534,15 @@ check-routed: $(BUILD_DIR)/16_eco.odb
 # checks the floorplan and scan rules and, beside the clock tree and routing, the sign-off constraints
 # on the placed layout; then both modes of the routed layout beside the mended trunk's routing (1.1's,
 # 1.2's and 1.3's stages), the scan shift of all eight chains, the four-state reset and the equivalence
-# of the routed netlist. The trunk check runs on the mended trunk's spliced layout and must pass.
+# of the routed netlist. The trunk check runs on the mended trunk's spliced layout and must pass. Then
+# version 1.4's ECO, with the scan shift and the equivalence of its netlist to the patched RTL.
 CI_THREADS := 3
-.PHONY: ci-function ci-layout ci-early ci-trunk
+.PHONY: ci-function ci-layout ci-early ci-trunk ci-patch
 ci:
 	$(MAKE) -j 2 --output-sync=recurse ci-function ci-layout
 
 ci-function:
+	$(MAKE) patched
 	signoff run signoff/rxdsp_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(CI_THREADS)
 	$(MAKE) gate-activity
 
@@ -442,22 +550,30 @@ ci-layout:
 	$(MAKE) check-floorplan
 	$(MAKE) -j 2 ci-early $(BUILD_DIR)/16_eco.odb
 	$(MAKE) -j 2 check-routed ci-trunk
-	$(MAKE) -k scan-shift reset-x equivalence LAYOUT=$(BUILD_DIR)/16_eco.odb
+	$(MAKE) -k scan-shift reset-x equivalence LAYOUT=$(BUILD_DIR)/16_eco.odb CHECK_RTL="$(RTL_FILES)" \
+		SYNTH_NETLIST=$(BUILD_DIR)/synth/rxdsp.v
+	$(MAKE) ci-patch
 
 ci-early: $(BUILD_DIR)/placed.def
 	signoff run signoff/rxdsp_eco.toml --early $(BUILD_DIR)/placed.def --out build/signoff/ci-early -j $(CI_THREADS)
+
+ci-patch: $(BUILD_DIR)/20_patch.odb
+	$(MAKE) -k scan-shift equivalence LAYOUT=$(BUILD_DIR)/20_patch.odb CHECK_DIR=$(PATCH_ECO_DIR)/checks
 
 ci-trunk: $(MEND_ECO_DIR)/spliced.odb
 	@$(MAKE) grade-trunk LAYOUT=$(MEND_ECO_DIR)/spliced.odb CHECK_DIR=$(MEND_ECO_DIR)/checks
 
 # SIGN-OFF
-# Version 1.3 is the mended trunk's layout, signed off by signoff/rxdsp_eco.toml with the own checks
-# on its DEF and extraction. SIGNOFF_FLAGS takes --record, which writes runs/signoff.csv. The own checks
-# all run, and any one that fails fails the target.
+# Version 1.4 is the logic and hold ECO's layout, signed off by signoff/rxdsp_eco.toml with the own
+# checks on its DEF and extraction, against the patched RTL and its synthesis. SIGNOFF_FLAGS takes
+# --record, which writes runs/signoff.csv. The own checks all run, and any one that fails fails the
+# target.
 SIGNOFF_FLAGS ?=
-ECO_CHECK := LAYOUT=$(MEND_DIR)/rxdsp.def SPEF=$(MEND_DIR)/spef/%CORNER%.spef CHECK_DIR=$(MEND_DIR)/checks
-signoff: final trunk draw mend views
+ECO_CHECK := LAYOUT=$(PATCH_DIR)/rxdsp.def SPEF=$(PATCH_DIR)/spef/%CORNER%.spef CHECK_DIR=$(PATCH_DIR)/checks
+signoff: final trunk draw mend patch views patched
 	@status=0; \
 	signoff run signoff/rxdsp_eco.toml --out build/signoff/rxdsp_eco -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks $(ECO_CHECK) || status=1; \
 	exit $$status
+
+-include checks/checks.mk

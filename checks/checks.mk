@@ -8,7 +8,10 @@ FINAL_LAYOUT := $(BUILD_DIR)/final/rxdsp.def
 ROUTED := $(wildcard $(FINAL_LAYOUT))
 LAYOUT ?= $(if $(ROUTED),$(FINAL_LAYOUT),$(BUILD_DIR)/9_placed.odb)
 SPEF ?= $(BUILD_DIR)/eco/spef/%CORNER%.spef
-SYNTH_NETLIST := $(BUILD_DIR)/synth/rxdsp.v
+# The release's RTL and synthesis, version 1.4's patched copy
+CHECK_RTL ?= $(PATCHED_RTL)
+SYNTH_NETLIST ?= $(PATCH_SYNTH)
+SYNTH_STAGES ?= $(dir $(SYNTH_NETLIST))stages
 LAYOUT_NETLIST := $(CHECK_DIR)/$(notdir $(basename $(LAYOUT))).v
 
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
@@ -79,15 +82,15 @@ reset-x-layout: $(LAYOUT_NETLIST)
 # CLOCK-GATE ACTIVITY
 # The adaptation unit's gates open only for a due update or a write of their own group. Sign-off runs
 # the same bench on its flattened mutants, as an extra bench.
-gate-activity:
-	@$(call own_check,$@,$(call simulate,rxdsp_gate_tb,$(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) \
+gate-activity: $(CHECK_RTL)
+	@$(call own_check,$@,$(call simulate,rxdsp_gate_tb,$(CELL_MODELS) $(SRAM_MODELS) $(CHECK_RTL) \
 		tests/gates/rxdsp_gate_tb.sv),BENCH PASS)
 
 # EQUIVALENCE
 equivalence: equivalence-synth equivalence-layout
 
-equivalence-synth: $(SYNTH_NETLIST)
-	@$(call own_check,$@,$(call prove,$(CHECK_DIR)/prove_synth,$(SYNTH_NETLIST),$(BUILD_DIR)/synth/stages),$(proved))
+equivalence-synth: $(SYNTH_NETLIST) $(CHECK_RTL)
+	@$(call own_check,$@,$(call prove,$(CHECK_DIR)/prove_synth,$(SYNTH_NETLIST),$(SYNTH_STAGES)),$(proved))
 
-equivalence-layout: $(LAYOUT_NETLIST)
-	@$(call own_check,$@,$(call prove,$(CHECK_DIR)/prove_layout,$(LAYOUT_NETLIST),$(BUILD_DIR)/synth/stages),$(proved))
+equivalence-layout: $(LAYOUT_NETLIST) $(CHECK_RTL)
+	@$(call own_check,$@,$(call prove,$(CHECK_DIR)/prove_layout,$(LAYOUT_NETLIST),$(SYNTH_STAGES)),$(proved))

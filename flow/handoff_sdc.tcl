@@ -17,6 +17,7 @@ read_db $build_dir/$release_stage.odb
 # The port budgets count from the register nearest the mean clock arrival, which is found on the
 # extracted layout, so the parasitics are read ahead of the constraints.
 read_spef $build_dir/views/rxdsp_$corner.spef
-read_sdc flow/constraints/rxdsp_$mode.sdc
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "flow/constraints"}]
+read_sdc $constraints_dir/rxdsp_$mode.sdc
 
 write_sdc $::env(HANDOFF_SDC)

@@ -20,8 +20,9 @@ read_db $build_dir/$release_stage.odb
 # would otherwise be counted into every arc from an input.
 set sdc_dir $views_dir/sdc_$corner
 file mkdir $sdc_dir
+set constraints_dir [expr {[info exists ::env(CONSTRAINTS_DIR)] ? $::env(CONSTRAINTS_DIR) : "flow/constraints"}]
 foreach name {rxdsp_func.sdc rxdsp_common.sdc} {
-    set channel [open flow/constraints/$name]
+    set channel [open $constraints_dir/$name]
     set text [read $channel]
     close $channel
     regsub -all -line {^\s*set_driving_cell\s.*$} $text "" text

@@ -1,44 +1,54 @@
 include = "signoff/rxdsp.limits.toml"
-design = "design.json"
+design = "build/patched/design.json"
 patience = 4
 
 [files]
-synth = "build/rxdsp/synth/rxdsp.v"
-def = "build/rxdsp/mend/rxdsp.def"
-gds = "build/rxdsp/mend/rxdsp.gds"
+synth = "build/rxdsp/patch_synth/rxdsp.v"
+def = "build/rxdsp/patch/rxdsp.def"
+gds = "build/rxdsp/patch/rxdsp.gds"
 
-# PLACEMENT AND METAL ECO
-# Version 1.3 is version 1.0's routed database with the clock trunk mended: in 1.1, signal wires of the
-# nets beside the trunk were routed again and antenna faults mended with metal bridges; in 1.2, trunk
-# wire off the rule was taken out and drawn again on met4 and met5 by script; in 1.3, four clock cells
-# move, with the fill cells that make room for them, so that their pins reach a free rule track, and
-# the last pins and joins are drawn (flow/trunk_mend_settings.tcl gives each move, its distance and its
-# reason). The table below compares the layout with 1.0's, so it holds the whole change since 1.0.
+# LOGIC, HOLD, PLACEMENT AND METAL ECO
+# Version 1.4 is version 1.0's routed database with the clock trunk mended by 1.1 to 1.3 (1.1 routed the
+# trunk's neighbours again, 1.2 drew the trunk wire again by script, 1.3 moved four clock cells, each
+# with its distance and reason in flow/trunk_mend_settings.tcl and runs/23), and with 1.4's logic and
+# hold ECO (runs/24): the adaptation unit's five due registers give way to one register and the
+# patched netlist's due logic, delay cells mend shift-mode hold, and gates on the paths that the new
+# logic lengthened are sized up. The table compares the layout with 1.0's, so it holds the whole
+# change since 1.0. netlist, logic and base_layers are not kept, because 1.4 changes the logic.
 [frozen]
 start = "build/rxdsp/final/rxdsp.def"
-keep = ["ports", "netlist", "logic", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-# Version 1.3's moves (flow/trunk_mend_settings.tcl, runs/23), each the least that lets the pin reach a
-# free met4 rule track or keeps the clock transition within the stage's guard:
-# clock_sabaa_free9 3.68 um east, past a VPWR strap (fill FILLER_220_1798 9.20 um west into its place);
-# clock_nbbba_gated0 1.84 um west, out of the channel between a trunk rule wire and a VPWR strap (fill
-# FILLER_411_4414 9.20 um east); clock_nbbba_free3 out of the same channel, two rows down and 2.76 um
-# west, 8.20 um (fills FILLER_405_4437 and _4439 12.88 um west, FILLER_405_4409 10.58 um east,
-# FILLER_405_4417, _4425 and _4433 two rows up, 5.90 um); u_adapt.gen_gate[0].u_gate.u_cell_copy16 out
-# of the channel between a VPWR strap and a trunk rule wire, one row down and 1.84 um east, 4.56 um
-# (fills FILLER_269_1704, FILLER_268_1690, _1698 and _1706, 4.56 um each).
-except = ["clock_sabaa_free9", "clock_nbbba_gated0", "clock_nbbba_free3", "u_adapt.gen_gate[0].u_gate.u_cell_copy16",
-    "FILLER_220_1798", "FILLER_411_4414", "FILLER_405_4437", "FILLER_405_4439", "FILLER_405_4409", "FILLER_405_4417",
-    "FILLER_405_4425", "FILLER_405_4433", "FILLER_269_1704", "FILLER_268_1690", "FILLER_268_1698", "FILLER_268_1706"]
-reason = "a placement and metal ECO on the released layout of version 1.0, which the same flow rebuilds byte for byte; the cells under except are the four clock cells that version 1.3 moves and the fill cells that make room for them, each with its distance and reason in flow/trunk_mend_settings.tcl and runs/23"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+# Under except: 1.3's four moved clock cells; the fill cells, which 1.3 and 1.4 take out and put back
+# around moved and new cells; 1.4's removed registers and the input logic that only they read; 1.4's
+# new register, placed where upd_ffe stood, on its clock wire; and the gates that 1.4's setup trim
+# sized up, which legalizing may have moved by a few sites.
+except = [
+    "clock_sabaa_free9", "clock_nbbba_gated0", "clock_nbbba_free3",
+    "u_adapt.gen_gate[0].u_gate.u_cell_copy16",
+    "FILLER_*", "u_adapt.broadcast_valid$_DFF_PP0_",
+    "u_adapt.upd_ffe$_DFF_PP0_", "u_adapt.upd_dense$_DFF_PP0_", "u_adapt.upd_win$_DFF_PP0_",
+    "u_adapt.broadcast_target_due$_DFF_PP0_", "u_adapt.broadcast_pred_due$_DFF_PP0_", "hold96428",
+    "rebuffer9052", "_125934_", "rebuffer9051", "rebuffer9049", "rebuffer9050", "_135208_", "_125932_",
+    "_125933_", "_117387_", "_135206_", "_135201_", "_135203_", "_135207_", "_125935_", "_117390_",
+    "_117384_", "_125931_", "_117386_", "_117385_", "_124174_", "_135204_", "_125930_", "_135199_",
+    "_135200_", "_117380_", "_127547_", "_117381_", "_135202_", "_117388_", "_126686_", "_117389_",
+    "_116275_", "load_slew26714", "_097335_", "_108640_", "_117383_", "_124806_", "_118198_",
+    "_127418_", "_124177_", "_102484_", "_117378_", "_117379_", "_103820_", "_097618_", "_124164_",
+    "_117382_", "_118274_",
+    "_128797_", "_160019_", "rebuffer11119", "rebuffer1317", "rebuffer25809", "rebuffer2619",
+    "rebuffer36879", "rebuffer68748", "rebuffer70228", "rebuffer8129", "rebuffer8140", "rebuffer8874",
+    "remap47093", "remap47537", "remap52918", "remap52919"
+]
+reason = "a logic, hold, placement and metal ECO on the released layout of version 1.0, which the same flow rebuilds byte for byte; the cells under except are 1.3's moved clock cells (flow/trunk_mend_settings.tcl, runs/23), the fill cells, and 1.4's removed due registers and their input logic, its new register and the gates that its setup trim sized up (runs/24)"
 
 # MODES
 [[mode]]
 name = "func"
-sdc = ["flow/constraints/rxdsp_func.sdc"]
+sdc = ["build/patched/flow/constraints/rxdsp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/rxdsp_shift.sdc"]
+sdc = ["build/patched/flow/constraints/rxdsp_shift.sdc"]
 
 # MACROS
 [[macro]]
@@ -175,38 +185,38 @@ needs = ["build/rxdsp/placed.def", "build/rxdsp/synth/rxdsp.v"]
 
 [[fault]]
 name = "weak_data_drivers"
-build = "python3 tests/faults/damage.py weak-data-drivers build/rxdsp/mend/rxdsp.def"
-command = "make -o build/rxdsp/mend/rxdsp.def grade-transition LAYOUT=build/rxdsp/mend/rxdsp.def SPEF=build/rxdsp/mend/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/mend/checks"
+build = "python3 tests/faults/damage.py weak-data-drivers build/rxdsp/patch/rxdsp.def"
+command = "make -o build/rxdsp/patch/rxdsp.def grade-transition LAYOUT=build/rxdsp/patch/rxdsp.def SPEF=build/rxdsp/patch/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/patch/checks"
 says = "GRADE TRANSITION ss_100C_1v60: FAIL"
-needs = ["build/rxdsp/mend/rxdsp.def", "build/rxdsp/mend/spef/*.spef", "build/grade/lib/*.lib"]
+needs = ["build/rxdsp/patch/rxdsp.def", "build/rxdsp/patch/spef/*.spef", "build/grade/lib/*.lib"]
 
 [[fault]]
 name = "weak_clock_tree"
-build = "python3 tests/faults/damage.py weak-clock-tree build/rxdsp/mend/rxdsp.def"
-command = "make -o build/rxdsp/mend/rxdsp.def clock-tree LAYOUT=build/rxdsp/mend/rxdsp.def SPEF=build/rxdsp/mend/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/mend/checks"
+build = "python3 tests/faults/damage.py weak-clock-tree build/rxdsp/patch/rxdsp.def"
+command = "make -o build/rxdsp/patch/rxdsp.def clock-tree LAYOUT=build/rxdsp/patch/rxdsp.def SPEF=build/rxdsp/patch/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/patch/checks"
 says = "CLOCK TREE ss_100C_1v60: FAIL"
-needs = ["build/rxdsp/mend/rxdsp.def", "build/rxdsp/mend/spef/*.spef", "build/grade/lib/*.lib"]
+needs = ["build/rxdsp/patch/rxdsp.def", "build/rxdsp/patch/spef/*.spef", "build/grade/lib/*.lib"]
 
 [[fault]]
 name = "cut_scan_enable"
-build = "python3 tests/faults/damage.py cut-scan-enable build/rxdsp/mend/rxdsp.def"
-command = "make -o build/rxdsp/mend/rxdsp.def scan-shift LAYOUT=build/rxdsp/mend/rxdsp.def SPEF=build/rxdsp/mend/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/mend/checks"
+build = "python3 tests/faults/damage.py cut-scan-enable build/rxdsp/patch/rxdsp.def"
+command = "make -o build/rxdsp/patch/rxdsp.def scan-shift LAYOUT=build/rxdsp/patch/rxdsp.def SPEF=build/rxdsp/patch/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/patch/checks"
 says = "SCAN SHIFT FAIL"
-needs = ["build/rxdsp/mend/rxdsp.def"]
+needs = ["build/rxdsp/patch/rxdsp.def"]
 
 [[fault]]
 name = "unreset_output"
-build = "python3 tests/faults/damage.py unreset-output build/rxdsp/mend/rxdsp.def"
-command = "make -o build/rxdsp/mend/rxdsp.def reset-x-layout LAYOUT=build/rxdsp/mend/rxdsp.def SPEF=build/rxdsp/mend/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/mend/checks"
+build = "python3 tests/faults/damage.py unreset-output build/rxdsp/patch/rxdsp.def"
+command = "make -o build/rxdsp/patch/rxdsp.def reset-x-layout LAYOUT=build/rxdsp/patch/rxdsp.def SPEF=build/rxdsp/patch/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/patch/checks"
 says = "RESET X FAIL"
-needs = ["build/rxdsp/mend/rxdsp.def"]
+needs = ["build/rxdsp/patch/rxdsp.def"]
 
 [[fault]]
 name = "swapped_gate"
-build = "python3 tests/faults/damage.py swap-gate build/rxdsp/mend/rxdsp.def"
-command = "make -o build/rxdsp/mend/rxdsp.def equivalence-layout LAYOUT=build/rxdsp/mend/rxdsp.def SPEF=build/rxdsp/mend/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/mend/checks"
+build = "python3 tests/faults/damage.py swap-gate build/rxdsp/patch/rxdsp.def"
+command = "make -o build/rxdsp/patch/rxdsp.def equivalence-layout LAYOUT=build/rxdsp/patch/rxdsp.def SPEF=build/rxdsp/patch/spef/%CORNER%.spef CHECK_DIR=build/rxdsp/patch/checks"
 says = "equivalence-layout: FAILED"
-needs = ["build/rxdsp/mend/rxdsp.def", "build/rxdsp/synth/stages/*", "build/grade/lib/*.lib"]
+needs = ["build/rxdsp/patch/rxdsp.def", "build/rxdsp/patch_synth/stages/*", "build/grade/lib/*.lib"]
 
 [[fault]]
 name = "gate_open_on_any_write"
@@ -216,14 +226,14 @@ says = "BENCH FAIL"
 
 [[fault]]
 name = "trunk_on_met3"
-build = "python3 tests/faults/damage.py trunk-on-met3 build/rxdsp/mend/rxdsp.def"
-command = "make -o build/rxdsp/mend/rxdsp.def grade-trunk LAYOUT=build/rxdsp/mend/rxdsp.def CHECK_DIR=build/rxdsp/mend/checks"
+build = "python3 tests/faults/damage.py trunk-on-met3 build/rxdsp/patch/rxdsp.def"
+command = "make -o build/rxdsp/patch/rxdsp.def grade-trunk LAYOUT=build/rxdsp/patch/rxdsp.def CHECK_DIR=build/rxdsp/patch/checks"
 says = "CLOCK TRUNK: FAIL"
-needs = ["build/rxdsp/mend/rxdsp.def", "build/grade/lib/*.lib", "build/grade/lef/*.lef"]
+needs = ["build/rxdsp/patch/rxdsp.def", "build/grade/lib/*.lib", "build/grade/lef/*.lef"]
 
 [[fault]]
 name = "narrow_trunk"
-build = "python3 tests/faults/damage.py narrow-trunk build/rxdsp/mend/rxdsp.def"
-command = "make -o build/rxdsp/mend/rxdsp.def grade-trunk LAYOUT=build/rxdsp/mend/rxdsp.def CHECK_DIR=build/rxdsp/mend/checks"
+build = "python3 tests/faults/damage.py narrow-trunk build/rxdsp/patch/rxdsp.def"
+command = "make -o build/rxdsp/patch/rxdsp.def grade-trunk LAYOUT=build/rxdsp/patch/rxdsp.def CHECK_DIR=build/rxdsp/patch/checks"
 says = "CLOCK TRUNK: FAIL"
-needs = ["build/rxdsp/mend/rxdsp.def", "build/grade/lib/*.lib", "build/grade/lef/*.lef"]
+needs = ["build/rxdsp/patch/rxdsp.def", "build/grade/lib/*.lib", "build/grade/lef/*.lef"]

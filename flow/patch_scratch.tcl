@@ -86,7 +86,8 @@ puts "$held nets held as special wire"
 
 # ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-global_route
+# A crowded spot may leave the global route over capacity; the detailed route and the splice's check judge it.
+global_route -allow_congestion
 detailed_route -no_timing -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -output_drc $eco_dir/victims_scratch_drc.rpt {*}[hook antenna_bridges]
 set routed {}

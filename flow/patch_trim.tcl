@@ -109,6 +109,38 @@ proc shortfall {pins} {
     }
     return $total
 }
+# SLEW
+# A gate of the copy whose output slews beyond slew_limit takes the next drive of its kind, where that
+# leaves the worst slack no worse, a round at a time. The limit keeps 0.2 ns from the grade's 0.75 ns
+# for the wire between the driver and its farthest load.
+set slew_limit 0.55
+for {set round 1} {$round <= 4} {incr round} {
+    set swapped 0
+    foreach name $free_cells {
+        set inst [$block findInst $name]
+        set slew 0.0
+        foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+            set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+        if {$slew <= $slew_limit} continue
+        set master [stronger [$inst getMaster]]
+        if {$master eq "NULL"} continue
+        set old_master [$inst getMaster]
+        set worst [sta::worst_slack_cmd max]
+        $inst swapMaster $master
+        if {[sta::worst_slack_cmd max] < $worst - 1e-13} {
+            $inst swapMaster $old_master
+            continue
+        }
+        if {![dict exists $masters $name]} {
+            dict set masters $name [$old_master getName]
+        }
+        note [format "slew round %d: %s %s to %s at %.3f ns" $round $name [$old_master getName] [$master getName] $slew]
+        incr swapped
+    }
+    if {!$swapped} break
+}
+
 for {set round 1} {$round <= 6} {incr round} {
     set paths [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $trim_margin]
     set ends {}

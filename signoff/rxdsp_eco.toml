@@ -18,14 +18,13 @@ gds = "build/rxdsp/patch/rxdsp.gds"
 [frozen]
 start = "build/rxdsp/final/rxdsp.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-# Under except: 1.3's four moved clock cells; the fill cells, which 1.3 and 1.4 take out and put back
-# around moved and new cells; 1.4's removed registers and the input logic that only they read; 1.4's
-# new register, placed where upd_ffe stood, on its clock wire; and the gates that 1.4's setup trim
-# sized up, which legalizing may have moved by a few sites.
+# Under except: 1.3's four moved clock cells; 1.4's new register, placed where upd_ffe stood, on its
+# clock wire; 1.4's removed registers and the input logic that only they read; and the gates that 1.4's
+# setup trim sized up and that legalizing moved by a few sites, with one neighbour (_131447_, 0.92 um).
 except = [
     "clock_sabaa_free9", "clock_nbbba_gated0", "clock_nbbba_free3",
     "u_adapt.gen_gate[0].u_gate.u_cell_copy16",
-    "FILLER_*", "u_adapt.broadcast_valid$_DFF_PP0_",
+    "u_adapt.broadcast_valid$_DFF_PP0_",
     "u_adapt.upd_ffe$_DFF_PP0_", "u_adapt.upd_dense$_DFF_PP0_", "u_adapt.upd_win$_DFF_PP0_",
     "u_adapt.broadcast_target_due$_DFF_PP0_", "u_adapt.broadcast_pred_due$_DFF_PP0_", "hold96428",
     "rebuffer9052", "_125934_", "rebuffer9051", "rebuffer9049", "rebuffer9050", "_135208_", "_125932_",
@@ -35,11 +34,10 @@ except = [
     "_116275_", "load_slew26714", "_097335_", "_108640_", "_117383_", "_124806_", "_118198_",
     "_127418_", "_124177_", "_102484_", "_117378_", "_117379_", "_103820_", "_097618_", "_124164_",
     "_117382_", "_118274_",
-    "_128797_", "_160019_", "rebuffer11119", "rebuffer1317", "rebuffer25809", "rebuffer2619",
-    "rebuffer36879", "rebuffer68748", "rebuffer70228", "rebuffer8129", "rebuffer8140", "rebuffer8874",
-    "remap47093", "remap47537", "remap52918", "remap52919"
+    "_128797_", "_131447_", "rebuffer25809", "rebuffer2619", "rebuffer36879", "rebuffer68748",
+    "rebuffer8129", "rebuffer8140", "rebuffer8874", "remap47537", "remap52918", "remap52919"
 ]
-reason = "a logic, hold, placement and metal ECO on the released layout of version 1.0, which the same flow rebuilds byte for byte; the cells under except are 1.3's moved clock cells (flow/trunk_mend_settings.tcl, runs/23), the fill cells, and 1.4's removed due registers and their input logic, its new register and the gates that its setup trim sized up (runs/24)"
+reason = "a logic, hold, placement and metal ECO on the released layout of version 1.0, which the same flow rebuilds byte for byte; the cells under except are 1.3's moved clock cells (flow/trunk_mend_settings.tcl, runs/23), and 1.4's removed due registers and their input logic, its new register and the cells that its placement moved (runs/24)"
 
 # MODES
 [[mode]]

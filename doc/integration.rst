@@ -467,8 +467,14 @@ that edge. Every port is driven by a sky130_fd_sc_hd__buf_4 and loaded with
      - 18.0 ns
      - 0
      - both
-   * - ``scan_in``
+   * - ``scan_in[3]``
      - ``clk_reg``
+     - input
+     - 4.0 ns
+     - 0
+     - both
+   * - ``scan_in`` (the others)
+     - ``clk_sym``
      - input
      - 4.0 ns
      - 0
@@ -498,9 +504,13 @@ that edge. Every port is driven by a sky130_fd_sc_hd__buf_4 and loaded with
      -
      - 0 in func, 1 in shift
 
-``scan_in`` is timed against ``clk_reg`` because chain 3 starts on register
-port flops. Into ``clk_sym`` flops the scan inputs are crossings under the
-bound of the mode.
+Each scan input is timed against the clock of its chain's first flop:
+``scan_in[3]`` against ``clk_reg``, because chain 3 starts on register port
+flops, and the others against ``clk_sym``. In the shift mode the tester
+drives both clock pins from one clock, so every path between ``clk_reg`` and
+``clk_sym`` is timed for setup and hold, the scan paths and the register
+port's capture paths included. Only the functional mode treats the two
+clocks as asynchronous.
 
 Timing views at the top
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -607,13 +617,14 @@ Scan
      - timed input, shift and capture
      - both 25 MHz
 
-All 9,422 flops are scan flops (sky130_fd_sc_hd__sdfrtp and sdfxtp), in
+All 9,418 flops are scan flops (sky130_fd_sc_hd__sdfrtp and sdfxtp), in
 eight chains from ``scan_in[c]`` to ``scan_out[c]``, stitched by placement.
 None inverts.
 
-.. list-table:: Scan chains of run R's routed netlist (``make scan-shift``
-   on run R's layout in its record run; the netlist is 1.0's, which [frozen]
-   keeps)
+.. list-table:: Scan chains of version 1.4's routed netlist (``make
+   scan-shift`` in CI on a fresh clone of c71def2; 1.4 took the adaptation
+   unit's five due registers out of chain 7 and put ``broadcast_valid`` in
+   the place of one)
    :header-rows: 1
 
    * - chain
@@ -622,8 +633,11 @@ None inverts.
    * - 0, 1
      - 1,177 each
      - ``clk_sym``
-   * - 2, 4, 5, 6, 7
+   * - 2, 4, 5, 6
      - 1,178 each
+     - ``clk_sym``
+   * - 7
+     - 1,174
      - ``clk_sym``
    * - 3
      - 1,178

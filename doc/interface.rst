@@ -342,7 +342,8 @@ side effects.
        updates are held)
 
 Bits not listed read as 0 and ignore writes. Configuration fields take
-effect at the edge of the write.
+effect at the edge of the write. All fields of one write act together on
+every update and slide check from the next edge on.
 
 Requests that meet
 ------------------

@@ -306,7 +306,10 @@ Each unit has an enable, a step exponent ``step`` (the step is
 ``mu = 2^step``) and a decimation exponent ``dec`` (0 to 7). Its update for
 index ``m`` is made when the unit is enabled and ``m mod 2^dec = 0``, so a
 unit adapts once every 1 to 128 symbols. Every update saturates the 16-bit
-register at -32768 and 32767.
+register at -32768 and 32767. Enable, step and decimation are taken as held
+after edge ``m + 80``, so all fields of a configuration write at edge ``W``
+act together on every update from edge ``W + 1`` on. The auto-slide enables
+of ``ADAPT_CTRL`` act on the slide checks in the same way.
 Start-up from the reset settings is promised only on a line whose eye is open
 before adaptation.
 

@@ -88,7 +88,8 @@ Runs
      - checks
    * - ``+test=workload``
      - workload
-     - bit-exact at each index, throughput, latency
+     - bit-exact at each index, throughput, latency, mean of ``ted_err`` at
+       lock
    * - ``+test=adapt_reset``
      - adapt_reset
      - bit-exact from the reset values, latency, error rate in the last
@@ -113,7 +114,8 @@ Runs
      - bit-exact, latency, all units at decimation exponent 7
    * - ``+test=ted``
      - workload
-     - bit-exact, latency, mean of ``ted_err`` at lock
+     - bit-exact, latency, mean of ``ted_err`` at lock; run alone, as the
+       workload run makes the same checks
    * - ``+test=early``
      - early
      - K0 is 0, bit-exact from index 0, latency
@@ -129,11 +131,20 @@ Runs
      - ``rx_sym`` and ``ted_err`` against the trellis reference of the bench,
        tie-breaks of the add-compare-select and of the best state, target and
        predictor adaptation
+   * - ``+test=config_edge``
+     - none
+     - configuration writes aimed at exact edges act on every update from
+       the next edge on, all fields at once: G1 and G2 against the bench's
+       reference after enable, step and decimation writes next to due edges
+       (a clean channel makes every decision known), and window offsets and
+       taps after writes that turn auto-slide on with the windows off, and
+       both on at once
 
 ``+case=NAME`` runs a test on another case, ``+k0=N`` sets its K0, and
 ``+seed=N`` changes the bench's random sequence (default 1). The sign-off bench
 appends ``+period_ns=9.615`` to each run. The twelve runs are the plusargs list
-of the bench in design.json.
+of the bench in design.json, less ``ted`` and with ``config_edge``, as
+eco/bench.patch makes it for version 1.4 (build/patched/design.json).
 
 Registers
 ~~~~~~~~~

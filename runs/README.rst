@@ -330,3 +330,22 @@ route's, DRC the router's count at the end of detailed route.
      - 
      - 0
      - 2.98 mm2, 63%
+   * - `24 <24_logic_hold_eco.rst>`_ (run S, c71def2's flow, development build)
+     - logic and hold ECO: router check 0 and antenna 0 after the splice;
+       sign-off 28 checks pass, electrical, faults and frozen fail (slew of
+       the new logic, the except list)
+     - +0.066
+     - 0
+     - +0.073
+     - 
+     - 0
+     - 2.98 mm2, 63%
+   * - `24 <24_logic_hold_eco.rst>`_ (run T, c73d1ab's flow, development build)
+     - trim for slew and twice for setup: ``--only`` electrical 19 of 19,
+       slack 45 of 45; the full record run was open when this was written
+     - +0.102
+     - 0
+     - +0.097
+     - 
+     - 0
+     - 2.98 mm2, 63%

@@ -190,11 +190,24 @@ minutes: the 1.0 flow's checks, the trunk check, then the ECO, its scan
 shift (chain 7 now 1,174 flops) and the proof of its netlist against the
 patched RTL (equivalent; the checker noted 43 cells that only load a net).
 
+Run T's record run (``make signoff SIGNOFF_FLAGS=--record`` on the same
+build) passed 30 checks in the first 39 minutes: lock, design, size,
+structure, bench, antenna, grid, crossings, placement, equiv, parasitics,
+electrical, slack, corners, coverage, frozen (7 of 7), macros, routing,
+exceptions, constrained, clocks, sdc, power, gatesim, mutants, ir, lvs (11
+of 11) and rtl. DRC and faults were still running when this was written.
+Every own check passed on run T's layout: transitions at three corners
+(data 0.676 ns and clock 0.386 ns at ss), the clock tree (insertion 4.216
+ns, skew 0.576 ns at ss), the trunk check, scan shift, four-state reset,
+both equivalence proofs and the clock-gate activity bench.
+
 Open
 ----
 
-- Run T's full record run was still going when this was written; 1.4 is
-  not signed off until it ends SIGNOFF PASS with every own check.
+- Run T's DRC and faults checks had not ended; 1.4 is not signed off until
+  a record run ends SIGNOFF PASS with every own check. runs/signoff.csv is
+  still run R's.
+- Skew at ss is 0.576 ns against 0.6 ns (1.3: 0.573 ns).
 - The ECO's figures were read on one build; a fresh clone has not built
   the ECO apart from CI's run of c71def2.
 - The commit message of c71def2 gives 92 delay cells; the final hold stage

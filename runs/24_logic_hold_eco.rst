@@ -195,7 +195,8 @@ build) passed 30 checks in the first 39 minutes: lock, design, size,
 structure, bench, antenna, grid, crossings, placement, equiv, parasitics,
 electrical, slack, corners, coverage, frozen (7 of 7), macros, routing,
 exceptions, constrained, clocks, sdc, power, gatesim, mutants, ir, lvs (11
-of 11) and rtl. DRC and faults were still running when this was written.
+of 11) and rtl; then DRC (3 of 3), goals and faults (9 of 9): SIGNOFF PASS,
+31 checks, in 2,970 s, with runs/signoff.csv written.
 Every own check passed on run T's layout: transitions at three corners
 (data 0.676 ns and clock 0.386 ns at ss), the clock tree (insertion 4.216
 ns, skew 0.576 ns at ss), the trunk check, scan shift, four-state reset,
@@ -204,9 +205,8 @@ both equivalence proofs and the clock-gate activity bench.
 Open
 ----
 
-- Run T's DRC and faults checks had not ended; 1.4 is not signed off until
-  a record run ends SIGNOFF PASS with every own check. runs/signoff.csv is
-  still run R's.
+- The release run (``--release``) and a build from a fresh clone have not
+  been made, so 1.4 is not released.
 - Skew at ss is 0.576 ns against 0.6 ns (1.3: 0.573 ns).
 - The ECO's figures were read on one build; a fresh clone has not built
   the ECO apart from CI's run of c71def2.

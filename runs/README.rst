@@ -342,9 +342,8 @@ route's, DRC the router's count at the end of detailed route.
      - 2.98 mm2, 63%
    * - `24 <24_logic_hold_eco.rst>`_ (run T, c73d1ab's flow, development build)
      - trim for slew and twice for setup: ``--only`` electrical 19 of 19,
-       slack 45 of 45; record run: 30 checks passed, frozen and LVS
-       among them, DRC and faults still running when this was written;
-       own checks pass
+       slack 45 of 45; record run SIGNOFF PASS, 31 checks; own checks
+       pass
      - +0.102
      - 0
      - +0.097

@@ -23,7 +23,7 @@ rxdsp_eco,bench_symbol_error_rate,0
 rxdsp_eco,bench_symbols_per_cycle,1
 rxdsp_eco,bench_ted_mean,0.3768
 rxdsp_eco,bench_ted_sigma,20.6722
-rxdsp_eco,cell_area_um2,1.15537e+06
+rxdsp_eco,cell_area_um2,1.15541e+06
 rxdsp_eco,core_area_um2,4.70785e+06
 rxdsp_eco,die_area_um2,5.14713e+06
 rxdsp_eco,excepted_endpoints,19854
@@ -32,8 +32,8 @@ rxdsp_eco,hold_slack_ns,0.096857
 rxdsp_eco,latency_spread_cycles,0
 rxdsp_eco,max_delays_ns,9.615
 rxdsp_eco,period_ns,9.615
-rxdsp_eco,power_mw,279.968
-rxdsp_eco,setup_slack_ns,0.066676
+rxdsp_eco,power_mw,279.962
+rxdsp_eco,setup_slack_ns,0.102431
 rxdsp_eco,synth_cells,102190
 rxdsp_eco,timed_endpoints,67755
-rxdsp_eco,wire_length_um,5.4611e+06
+rxdsp_eco,wire_length_um,5.46174e+06

@@ -85,11 +85,12 @@ until the test or run named in it passes.
        first full pass and refined by rows CR-1 to CR-3.
      - own insertion and skew script at every corner after the clock tree
        and after routing; trunk grade check
-     - pass: on version 1.3's layout (run R, the revised tree of
-       flow/cts_designed.tcl and the trunk stages of 1.1 to 1.3) insertion
-       and skew pass at every corner (4.213 ns and 0.573 ns at ss by the own
-       check), sign-off's clock checks pass (16 of 16; 147.4 ps at typical against 150 ps), and the trunk
-       rule passes (runs 17, 19, 21, 22 and 23)
+     - pass: on version 1.4's layout (run U, the revised tree of
+       flow/cts_designed.tcl, the trunk stages of 1.1 to 1.3 and 1.4's ECO)
+       insertion and skew pass at every corner (4.216 ns and 0.576 ns at ss
+       by the own check; 1.3: 4.213 and 0.573 ns), sign-off's clock checks
+       pass (16 of 16; 147.4 ps at typical against 150 ps), and the trunk
+       rule passes (runs 17, 19, 21, 22, 23 and 24)
    * - DR-7
      - After a symbol-domain reset the history and delay SRAMs hold old
        words that feed the LMS, an offset near 4096 reads words already

@@ -9,21 +9,28 @@ the folder that ``make handoff`` writes, build/rxdsp/handoff/. These notes
 give what the chip needs from the block and what the block needs from the
 chip.
 
-The block is version 1.3: version 1.2's layout with the clock trunk mended
-(runs record "Version 1.3: mended clock trunk"), a placement and metal ECO
-of version 1.0's routed database. The netlist, pins and outline are 1.0's,
-as sign-off's [frozen] check confirms. Four clock cells and twelve fill
-cells moved, each named in signoff/rxdsp_eco.toml, so the pins, scan
-chains, supply and integration rules below hold for versions 1.0 to 1.3.
-The hand-off set is written from the mended trunk's database. Run R, the
-release build of 1.3 on a fresh clone of commit 0bcd9de from an empty build
-folder, gives its sign-off figures: setup +0.0659 ns at ss_100C_1v60,
-hold +0.0964 ns, 279.9 mW, 14.0 mV (0.78%) of drop, insertion 4.213 ns
-and skew 0.573 ns at ss. The tables below are from run R unless they name
-another run. A table or paragraph that names run H (commit 2421640) refers
-to an earlier layout with the tool's clock tree, one that names run L
-(commit 878fcf0) to 1.0's layout, and one that names run P (commit 575d140)
-to 1.2's.
+The block is version 1.4: a logic and hold ECO of version 1.3's layout
+(runs record "Version 1.4: configuration at the next edge, shift-mode
+hold"). Version 1.3 is 1.0's routed database with the clock trunk
+mended in three ECOs (versions 1.1 to 1.3). Version 1.4 changes the adaptation unit's due
+logic, so that every field of a configuration write acts from the next
+edge, and mends hold in the shift mode between ``clk_reg`` and ``clk_sym``.
+It adds 284 cells (one register, the copied logic with its input and
+repair buffers, and 90 delay cells), removes 54 and sizes 12. Sign-off's
+[frozen] check, against 1.0's final DEF, confirms that ports, pins, pin
+order, outline, clock tree and the placement of every other cell are
+unchanged; each changed cell is named in signoff/rxdsp_eco.toml. The
+pins, supply and integration rules below therefore hold for versions 1.0
+to 1.4; the scan chains are 1.4's. The hand-off set is written from 1.4's
+database. Run U, the release build of 1.4 on a fresh clone of commit
+9789102 from an empty build folder, gives its sign-off figures: setup
++0.102 ns at ss_100C_1v60, hold +0.097 ns, 280.0 mW, 14.0 mV (0.78%) of
+drop, insertion 4.216 ns and skew 0.576 ns at ss. The tables below are
+from run U unless they name another run. A table or paragraph that names
+run H (commit 2421640) refers to an earlier layout with the tool's clock
+tree, one that names run L (commit 878fcf0) to 1.0's layout, one that
+names run P (commit 575d140) to 1.2's, and one that names run R (commit
+0bcd9de) to 1.3's.
 
 Hand-off set
 ------------
@@ -59,7 +66,7 @@ Hand-off set
        were written from, and how to run the grade set-up
 
 The timing views are written in one session per corner from the routed
-database, on the mended trunk stage's extraction of that corner, which is made by OpenROAD
+database, on the ECO stage's extraction of that corner, which is made by OpenROAD
 with the kit's rules and contact resistance as sign-off makes it; the SPEF
 files are that extraction. The
 SDC files are written from flow/constraints with every value resolved: the
@@ -72,7 +79,8 @@ modes at ss_100C_1v60 and ff_n40C_1v95.
 
 ``rxdsp_pg.v`` keeps the 38,161 tap cells, which the kit's Liberty does not
 describe, so a timing tool reads them as empty boxes. ``rxdsp.v`` holds
-139,270 instances and ``rxdsp_pg.v`` 180,899.
+130,096 instances and ``rxdsp_pg.v`` 171,725, the nine SRAMs included
+(``make handoff-check`` of run U).
 
 Abstract
 --------
@@ -94,10 +102,10 @@ Pins
 
 Positions are those of the pin centres in um from the block's lower-left
 corner, taken along the edge (y on the west and east edges, x on the south
-and north edges). The table is written by flow/pin_table.py from run R's
-released DEF, and ``make handoff`` writes the same table to pins.rst (run
-R's pins.rst holds every row below; the pins are 1.0's, which [frozen]
-keeps). Signal pins are
+and north edges). The table is written by flow/pin_table.py from 1.0's
+final DEF, and ``make handoff`` writes the same table to pins.rst (run
+U's pins.rst, written from 1.4's DEF, holds every row below; the pins are
+1.0's, which [frozen] keeps). Signal pins are
 0.3 um wide on met3 and met4 and 0.14 um on met2. Where a bus has bits on
 two layers, each layer has a row. Bits that share a range with other ports
 are interleaved, and the LEF gives the position of each bit.
@@ -311,8 +319,8 @@ the block at the pins on the west and east edges, where it meets the end
 of every strap. The north and south pins lie inside the obstruction, and the
 VPWR ones behind the VGND ring. Sign-off's drop analysis takes all 258 pin
 shapes as ideal sources and finds 14.0 mV (0.78%) on each rail. Fed at the
-50 west and east pins of each net alone (``make edge-drop`` on run R's
-layout), the block drops 14.9 mV (0.83%) at 279.9 mW with 8 mW a SRAM. The limit of 2% is
+50 west and east pins of each net alone (``make edge-drop`` on run U's
+layout), the block drops 14.9 mV (0.83%) at 280.0 mW with 8 mW a SRAM. The limit of 2% is
 shared with the chip's grid, which then has 1.2 points of the supply.
 
 Clocks
@@ -330,7 +338,7 @@ Clocks
      - west edge, met5, y = 100.30 um
      - 9.615 ns
      - 40 ns
-     - 9,318 flops and 18 SRAM clock pins
+     - 9,314 flops and 18 SRAM clock pins
    * - ``clk_reg``
      - east edge, met5, y = 763.30 um
      - 40 ns
@@ -343,10 +351,10 @@ balances its launch and capture against the mean arrival in the first table
 below.
 
 .. list-table:: Arrival at the reference register of the port budgets, midway
-   between early and late, on run R's released database: the register
+   between early and late, on run U's released database: the register
    nearest the mean arrival that sign-off's constraints name, timed by the
-   layout tool on the mended trunk's extraction, which is sign-off's
-   (``make clock-report`` on run R's build)
+   layout tool on the ECO stage's extraction, which is sign-off's
+   (``make clock-report`` on run U's build)
    :header-rows: 1
 
    * - clock
@@ -354,17 +362,17 @@ below.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk_sym``
-     - 3.625 ns
+     - 3.627 ns
      - 1.973 ns
-     - 1.356 ns
+     - 1.357 ns
    * - ``clk_reg``
-     - 1.004 ns
-     - 0.545 ns
-     - 0.370 ns
+     - 1.007 ns
+     - 0.547 ns
+     - 0.371 ns
 
 .. list-table:: Late arrival (minimum / mean / maximum, ns) with the grade
    derates and a buf_4 driving the clock pin, from ``make clock-report``
-   on run R's released database
+   on run U's released database
    :header-rows: 1
 
    * - clock
@@ -374,42 +382,42 @@ below.
      - all sinks
    * - ``clk_sym``
      - ss_100C_1v60
-     - 3.804 / 3.886 / 4.149
-     - 3.741 / 3.955 / 4.161
-     - 3.640 / 3.933 / 4.213
+     - 3.805 / 3.887 / 4.150
+     - 3.744 / 3.956 / 4.164
+     - 3.640 / 3.934 / 4.216
    * - ``clk_sym``
      - tt_025C_1v80
-     - 2.012 / 2.060 / 2.208
-     - 1.973 / 2.083 / 2.181
-     - 1.923 / 2.071 / 2.208
+     - 2.013 / 2.060 / 2.208
+     - 1.974 / 2.084 / 2.183
+     - 1.925 / 2.072 / 2.208
    * - ``clk_sym``
      - ff_n40C_1v95
-     - 1.387 / 1.419 / 1.519
-     - 1.360 / 1.430 / 1.493
+     - 1.388 / 1.419 / 1.519
+     - 1.361 / 1.430 / 1.494
      - 1.327 / 1.424 / 1.519
    * - ``clk_reg``
      - ss_100C_1v60
-     - 1.021 / 1.093 / 1.110
+     - 1.024 / 1.097 / 1.113
      -
-     - 1.021 / 1.084 / 1.110
+     - 1.024 / 1.088 / 1.113
    * - ``clk_reg``
      - tt_025C_1v80
-     - 0.534 / 0.577 / 0.587
+     - 0.536 / 0.578 / 0.589
      -
-     - 0.534 / 0.571 / 0.587
+     - 0.536 / 0.573 / 0.589
    * - ``clk_reg``
      - ff_n40C_1v95
-     - 0.360 / 0.392 / 0.400
+     - 0.361 / 0.393 / 0.401
      -
-     - 0.360 / 0.388 / 0.400
+     - 0.361 / 0.389 / 0.401
 
 The clock report counts as port registers those in the fan-out of an input
 or the fan-in of an output (45 on ``clk_sym``, 49 on ``clk_reg``). The
 timing views give the same tree without derates and without the port
-driver. At the smallest input slew of their clock-tree tables (run R's
+driver. At the smallest input slew of their clock-tree tables (run U's
 views, minimum and maximum paths, rising and falling edges) they span
-2.872 to 3.379 ns at ss, 1.630 to 1.910 ns at tt and 1.130 to 1.324 ns at
-ff for ``clk_sym``, and 0.677 to 0.782, 0.381 to 0.449 and 0.261 to 0.309
+2.873 to 3.382 ns at ss, 1.631 to 1.911 ns at tt and 1.129 to 1.324 ns at
+ff for ``clk_sym``, and 0.679 to 0.785, 0.382 to 0.450 and 0.262 to 0.310
 ns for ``clk_reg``.
 
 Port budgets
@@ -658,16 +666,16 @@ Power and drop
 --------------
 
 .. list-table:: Power over the workload test (138 us at 9.615 ns, mode
-   func, tt_025C_1v80) and static drop, from run R's record sign-off run
+   func, tt_025C_1v80) and static drop, from run U's record sign-off run
    (the instance table of its power check, grouped as it groups them)
    :header-rows: 1
 
    * - item
-     - run R
+     - run U
    * - total
-     - 279.9 mW, 155 mA through each of VPWR and VGND at 1.8 V
+     - 280.0 mW, 156 mA through each of VPWR and VGND at 1.8 V
    * - standard cells
-     - 172.1 mW (clock 51.7, sequential 54.0, combinational and the rest
+     - 172.2 mW (clock 51.8, sequential 54.0, combinational and the rest
        66.4)
    * - SRAMs by Liberty
      - 35.8 mW, 3.9 to 4.0 mW each
@@ -680,8 +688,8 @@ Run J, the same design with the tool's clock tree, drew 258.0 mW, 30.6 mW of
 it in the clock. The designed tree drives its trunk on met4 and met5 at
 double width through 1,287 clock buffers and inverters and 577 gate copies,
 which costs about 21 mW more. The trunk stages of versions 1.2 and 1.3
-move the clock power little (run L, 1.0: 51.6 mW; run P, 1.2: 51.7 mW; run
-R, 1.3: 51.7 mW).
+and the ECO of 1.4 move the clock power little (run L, 1.0: 51.6 mW; run
+P, 1.2: 51.7 mW; run R, 1.3: 51.7 mW; run U, 1.4: 51.8 mW).
 
 Sign-off counts each SRAM at its Liberty power plus the 8 mW per macro that
 the locked limits state, 12 mW in all, and spreads the whole at the
@@ -708,14 +716,15 @@ What the SRAM figures rest on
 Status
 ------
 
-Run R ends SIGNOFF PASS in its record run and in its release run
-(``signoff run signoff/rxdsp_eco.toml --release``, SIGNOFF PASS, 32 checks,
-release true). They
-cover timing in both modes at every corner (setup +0.0659 ns at
-ss_100C_1v60, hold +0.0964 ns), the electrical limits, constraints,
-clocks, DRC, LVS, antennas, the drop, equivalence, the [frozen] table
-against 1.0's final DEF, bench, coverage, mutants and the faults of the own
-checks, the clock-trunk check's included. Every own check passes, the
+Run U ends SIGNOFF PASS in its record run and in its release run
+(``signoff run signoff/rxdsp_eco.toml --release``, SIGNOFF PASS,
+32 checks, release true). They cover timing in both modes at
+every corner (setup +0.1024 ns at ss_100C_1v60, hold +0.0969 ns; in the
+shift mode, hold between ``clk_reg`` and ``clk_sym`` included), the
+electrical limits, constraints, clocks, DRC, LVS, antennas, the drop,
+equivalence with the patched RTL, the [frozen] table against 1.0's final
+DEF, bench (with ``config_edge``), coverage, mutants and the faults of the
+own checks, the clock-trunk check's included. Every own check passes, the
 clock-trunk rule included (0 wires off the rule, 0 within its spacing), so
 the block is signed off to the targets. The project overview
 (QUABBIN-RXDSP, section "Targets and results") gives every figure.
@@ -755,10 +764,14 @@ sky130A kit (``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE``).
    * - ``make mend``
      - 1.3: the mended trunk on 1.2's routed database, its DEF, both
        netlists, the merged GDS and its extraction in build/rxdsp/mend/
+   * - ``make patch``
+     - 1.4: the logic and hold ECO on 1.3's routed database, from the
+       patched sources in build/patched (``make patched``), its DEF, both
+       netlists, the merged GDS and its extraction in build/rxdsp/patch/
    * - ``make handoff``
-     - the whole flow, the trunk stages of 1.1 to 1.3, the views and the
-       hand-off folder: 1386 s from an empty build folder with eight
-       threads (run R), about 35 s on a routed build whose views are up to
+     - the whole flow, the stages of 1.1 to 1.4, the views and the
+       hand-off folder: 1980 s from an empty build folder with eight
+       threads (run U), about 35 s on a routed build whose views are up to
        date
    * - ``make handoff-check``
      - every view read back in a session of its own: the abstract, each
@@ -769,8 +782,8 @@ sky130A kit (``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE``).
    * - ``make clock-report``
      - the clock arrivals above, into build/rxdsp/reports/
    * - ``make signoff``
-     - the whole sign-off run of the mended trunk's layout and the own
-       checks, 2789 s with the own checks (run R)
+     - the whole sign-off run of version 1.4's layout and the own
+       checks, 2921 s with the own checks (run U)
    * - ``make edge-drop``
      - sign-off's power and drop checks fed at the west and east pins alone
 

@@ -933,7 +933,7 @@ to keep the routed tree close to the estimate.
 
 The tree is built by flow/cts_designed.tcl (``set clock_tree designed`` in
 the settings), and the released layout has it. Read on sign-off's
-extraction, the routed tree reaches the branch point at 1.48 ns, the
+extraction of version 1.0's layout (run L), the routed tree reaches the branch point at 1.48 ns, the
 outputs of the regional drivers on its latest and earliest paths at 3.17
 and 2.95 ns, and its latest register at 4.153 ns
 with 0.579 ns of skew at ss (2.161 and 0.267 ns at tt, 1.491 and 0.188 ns
@@ -941,8 +941,10 @@ at ff), against 3.9 ns on the estimate. The regional nets carry up to
 0.34 pF rather than 0.25 pF, and the intermediate buffer and the gate copy
 take about 1 ns together. The trials read on the layout tool's own
 extraction, which counts about 10% more wire capacitance, gave 4.57 ns and
-more; the level-by-level paths of every trial are in runs/17. The trunk
-grade check still finds 468 short wires off the rule, at the joins of rule
-branches (met4 and met5 at the default width beside a via) and where a pin
-has no rule track within reach (met1 to met3); the item is listed as
-pending.
+more; the level-by-level paths of every trial are in runs/17. On 1.0's
+layout the trunk grade check found 468 short wires off the rule, at the
+joins of rule branches (met4 and met5 at the default width beside a via)
+and where a pin has no rule track within reach (met1 to met3). Versions
+1.1 to 1.3 mended them, and on version 1.4's layout (run U) the check
+finds none, with the latest register at 4.216 ns and 0.576 ns of skew at
+ss (2.208 and 0.283 ns at tt, 1.519 and 0.193 ns at ff).

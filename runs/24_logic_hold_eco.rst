@@ -202,13 +202,88 @@ Every own check passed on run T's layout: transitions at three corners
 ns, skew 0.576 ns at ss), the trunk check, scan shift, four-state reset,
 both equivalence proofs and the clock-gate activity bench.
 
+Run U: version 1.4, commit 9789102
+-----------------------------------
+
+A fresh clone of 9789102 (whose flow is c73d1ab's), its build folder
+linked to an empty folder, ran in turn, each with eight threads:
+
+- ``make handoff`` and ``make handoff-check``;
+- ``make signoff SIGNOFF_FLAGS=--record``;
+- ``signoff run signoff/rxdsp_eco.toml --release``.
+
+Nothing else ran beside the first. ``make clock-report`` ran beside the
+record run's DRC, and ``make edge-drop`` beside the release run. The record
+run was first started from a clone in a folder where the locked limits
+could not be found, so its lock check was not applicable; it was stopped
+after three checks, the clone moved, and the record run started again from
+the beginning on the same build, which it did not rebuild.
+
+``make handoff`` took 1980 s. It built 1.0's final DEF byte for byte (md5
+sum 2b8d71633b50a8fd6678468047024a01), and 1.4's DEF with md5 sum
+af8d7dfd7ff4ae759f6129a5cafde2f6, the same file as run T's. ``make
+handoff-check`` passed in 19 s; it read 130,096 instances in rxdsp.v and
+171,725 in rxdsp_pg.v. The ECO's last stage read setup +0.103 ns and hold
++0.073 ns on its extraction.
+
+The record run took 2921 s with the own checks (DRC 2556 s):
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 462 s
+   PASS  frozen       7 of 7 items passed, 603 s
+   PASS  clocks       16 of 16 items passed, 729 s
+   PASS  mutants      2 of 2 items passed, 1066 s
+           note: all: 96.7% by the design's own bench alone, which is what binds at a release
+   PASS  lvs          11 of 11 items passed, 1517 s
+   PASS  drc          3 of 3 items passed, 2556 s
+           note: density was not checked
+   PASS  faults       9 of 9 items passed, 186 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rxdsp_eco: 31 passed; not applicable: rebuilt, levels, record
+
+Every figure of its report equals run T's but the simulator's run time,
+and the runs/signoff.csv that it wrote is run T's, byte for byte. Every
+own check passed: floorplan (937 of 937), transitions at three corners,
+the clock tree at three corners, the trunk check, scan shift of the eight
+chains, reset from X on both netlists, both equivalence proofs and gate
+activity.
+
+The release run (``signoff run signoff/rxdsp_eco.toml --release``) took
+2821 s on the same build:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 457 s
+   PASS  frozen       7 of 7 items passed, 621 s
+   PASS  clocks       16 of 16 items passed, 723 s
+   PASS  mutants      2 of 2 items passed, 1081 s
+   PASS  lvs          11 of 11 items passed, 1584 s
+   PASS  drc          3 of 3 items passed, 2637 s
+   PASS  faults       9 of 9 items passed, 168 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS rxdsp_eco: 32 passed; not applicable: rebuilt, levels
+
+Its report says release true and no check left out. Mutants: 30 of 30
+caught by the main bench, and one more drawn and proved equivalent at the
+ports; control 20 of 20. The record check compared with the record run's
+rows, within the command's tolerances. ``make edge-drop`` fed the grid at
+the 50 west and east met5 pins of each net: 14.9 mV (0.83%), as on 1.3.
+
 Open
 ----
 
-- The release run (``--release``) and a build from a fresh clone have not
-  been made, so 1.4 is not released.
 - Skew at ss is 0.576 ns against 0.6 ns (1.3: 0.573 ns).
-- The ECO's figures were read on one build; a fresh clone has not built
-  the ECO apart from CI's run of c71def2.
+- The hand-off folder of run U names commit 9789102, whose integration
+  notes still describe version 1.3; the commit that records run U rewrites
+  them for 1.4 and changes no file that the build reads.
+- Sign-off's rtl check leaves 889 of 28,708 compare points to 20,000
+  random cycles; the own proofs of both netlists are complete. In the
+  proof of the routed netlist the checker lets off 43 cells that only load
+  a net. The faults check copies the project without 157 built files of
+  over 1 MB, as the project is over 3 GB.
 - The commit message of c71def2 gives 92 delay cells; the final hold stage
   adds 90, because the delay now goes after the launching register.
+- The hold stage appends to patch_eco/patch.txt, so running it alone again
+  repeats lines there; some lines of the new flow scripts run past 110
+  characters.

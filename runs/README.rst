@@ -344,9 +344,19 @@ route's, DRC the router's count at the end of detailed route.
      - trim for slew and twice for setup: ``--only`` electrical 19 of 19,
        slack 45 of 45; record run SIGNOFF PASS, 31 checks; own checks
        pass
-     - +0.102
+     - +0.103
      - 0
-     - +0.097
+     - +0.073
+     - 
+     - 0
+     - 2.98 mm2, 63%
+   * - `24 <24_logic_hold_eco.rst>`_ (run U, 9789102, version 1.4)
+     - logic and hold ECO from a fresh clone, empty build folder: 1.4's DEF
+       byte for byte run T's; record run SIGNOFF PASS, 31 checks, and
+       release run SIGNOFF PASS, 32 checks, release true; own checks pass
+     - +0.103
+     - 0
+     - +0.073
      - 
      - 0
      - 2.98 mm2, 63%
